@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+import math
+import pathlib
+import sys
+import traceback
+
+import numpy as np
+
+import ddc_model as model
+import gen_coefficients
+import loop_study
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def impulse_words(cycles):
+    """Words whose every sample is distinct, so a value names its stream index."""
+    samples = np.zeros((model.LANES, cycles, model.SLOTS), dtype=np.int64)
+    for n in range(cycles * model.SAMPLES_PER_CYCLE):
+        cycle, position = divmod(n, model.SAMPLES_PER_CYCLE)
+        samples[position % 4, cycle, position // 4] = (n % 2000) + 1
+    return samples
+
+
+def test_sample_order_and_exchange():
+    cycles = 12
+    samples = impulse_words(cycles)
+    for taps in (5, 9, 13):
+        result = model.run(samples, settings=model.Settings(taps=taps), decimate=False)
+        stream = result.x.reshape(-1)
+        for n in range(stream.size):
+            assert stream[n] == 8 * ((n % 2000) + 1), f"x of stream sample {n}"
+
+        own = np.stack([result.x[:, [k, k + 4]] for k in range(model.LANES)])
+        relative = model.exchange(own)
+        for k in range(model.LANES):
+            for m in range(1, cycles - 2):
+                window = model.lane_window(own[k], relative[k], m)
+                for position, value in enumerate(window):
+                    n = 8 * m + k - 8 + position
+                    assert value == stream[n], f"lane {k} cycle {m} window position {position}"
+                assert model.lane_derivative(window, taps) == list(result.lane_values("d", k, m)), \
+                    f"lane {k} cycle {m} derivative at TAPS {taps}"
+
+                xi = model.unpack(result.xi_data(k, m), 6)
+                yi = model.unpack(result.yi_data(k, m), 4)
+                for r in range(1, 4):
+                    for s in range(2):
+                        n = 8 * m + k + r + 4 * s
+                        assert xi[2 * (r - 1) + s] == stream[n], f"xi lane {k} rel {r} slot {s}"
+                assert yi == [result.y.reshape(-1)[8 * m + k + delta] for delta in (1, 5, 3, 7)]
+
+
+def test_full_scale_negative_dc():
+    length = 1 << 16
+    margin = 4
+    cycles = length + 2 * margin
+    samples = np.full((model.LANES, cycles, model.SLOTS), -2048, dtype=np.int64)
+    corrections = model.Corrections(offset=[2047] * 4, gain=[65535] * 4, skew=[-32768] * 4)
+    settings = model.Settings(corrections=corrections)
+    result = model.run(samples, settings=settings, decimate=False)
+
+    assert np.all(result.x == -32767)
+    assert np.all(result.y[margin:-margin] == -32767)
+    expected_power = 2 * length * 32767 ** 2
+    assert expected_power < 2 ** 47
+    for lane in result.accumulate(margin, length):
+        assert lane == [-2 * length * 32767, expected_power, expected_power, expected_power], lane
+
+
+def test_symmetric_saturation():
+    assert model.sat16(np.int64(-40000)) == -32767
+    assert model.sat16(np.int64(40000)) == 32767
+    assert model.sat16(np.int64(-32768)) == -32767
+
+    corrections = model.Corrections(offset=[-2048, 2047, 0, 0], gain=[65535] * 4,
+                                    skew=[-32768, 32767, 32767, -32768])
+    samples = np.zeros((model.LANES, 16, model.SLOTS), dtype=np.int64)
+    samples[:, ::2, :] = 2047
+    samples[:, 1::2, :] = -2048
+    settings = model.Settings(corrections=corrections, nco_freq=0x12345678)
+    result = model.run(samples, settings=settings)
+    for name in ("x", "d", "y", "i", "q"):
+        values = getattr(result, name)
+        assert values.min() >= -32767 and values.max() <= 32767, name
+    assert result.out_i.min() >= -32767 and result.out_q.min() >= -32767
+
+
+def test_halfband_centre_and_folding_band():
+    for name in ("hb1", "hb2"):
+        design = model.COEFFICIENTS["halfband"][name]
+        taps = dict(zip(design["offsets"], design["taps"]))
+        assert taps[0] == 32768, f"{name} centre tap"
+        for offset, tap in taps.items():
+            assert tap == taps[-offset], f"{name} symmetry at {offset}"
+            if offset != 0 and offset % 2 == 0:
+                assert tap == 0, f"{name} tap at even offset {offset}"
+        assert abs(20 * math.log10(sum(taps.values()) / 65536)) < 0.05, f"{name} gain at zero frequency"
+
+    cycles = 64
+    amplitude = 10000
+    stream = np.full(cycles * 8, amplitude, dtype=np.int64)
+    out_i, _ = model.decimator(stream, np.zeros_like(stream))
+    assert np.all(np.abs(out_i[8:-8] - amplitude) <= 0.005 * amplitude), "DC through both stages"
+
+    stream[1::2] = -amplitude
+    out_i, _ = model.decimator(stream, np.zeros_like(stream))
+    leak = amplitude * 10 ** (-68 / 20) + 1
+    assert np.all(np.abs(out_i[8:-8]) <= leak), "half the input rate must not fold to DC"
+
+
+def test_loop_sign():
+    for raw, signs in (((2, -2, 2, -2), (1, -1, 1, -1)), ((0, 4, 0, 0), (-1, 1, -1, -1))):
+        history, _ = loop_study.run_loop(raw, bursts=16, log2len=11)
+        first = history[1][1].skew
+        assert all(model.sign(v) == s for v, s in zip(first, signs)), (raw, first)
+        tail = np.mean([loop_study.spread(entry[2]) for entry in history[-4:]])
+        assert tail < 0.5, (raw, tail)
+
+
+def test_correction_timing():
+    cycles = 40
+    load_cycle = 20
+    rng = np.random.default_rng(3)
+    samples = rng.integers(-1500, 1500, (model.LANES, cycles, model.SLOTS))
+    new = model.Corrections(offset=[5, -7, 9, -11], gain=[30000, 34000, 31000, 36000],
+                            skew=[300, -400, 500, -600])
+    settings = model.Settings(loads=[model.Load(load_cycle, new)])
+    result = model.run(samples, settings=settings, decimate=False)
+    for r in range(cycles):
+        for k in range(model.LANES):
+            offset = new.offset[k] if r >= load_cycle else 0
+            gain = new.gain[k] if r >= load_cycle - 1 else 32768
+            skew = new.skew[k] if r >= load_cycle - 11 else 0
+            assert result.offset[r, k] == offset, (r, k)
+            assert result.gain[r, k] == gain, (r, k)
+            assert result.skew[r, k] == skew, (r, k)
+            for slot in range(2):
+                s = samples[k, r, slot]
+                o = s - offset
+                x = min(max((o * gain + 2048) >> 12, -32767), 32767)
+                assert result.x[r, k + 4 * slot] == x, (r, k, slot)
+
+
+def test_nco():
+    phases = np.arange(1024, dtype=np.int64) << 22
+    sine, cosine = model.nco_sin_cos(phases)
+    angle = 2 * np.pi * (np.arange(1024) + 0.5) / 1024
+    assert np.max(np.abs(sine - 32767 * np.sin(angle))) <= 0.5 + 1e-9
+    assert np.max(np.abs(cosine - 32767 * np.cos(angle))) <= 0.5 + 1e-9
+
+    cycles = 60
+    freq = 0x0FEDCBA9
+    samples = np.zeros((model.LANES, cycles, model.SLOTS), dtype=np.int64)
+    result = model.run(samples, settings=model.Settings(nco_freq=freq), decimate=False)
+    n = np.arange(cycles * 8)
+    assert np.array_equal(result.phase.reshape(-1), (n * freq) & model.MASK32)
+
+    load = model.NcoCommand(cycle=40, kind="load", freq=0x01000000)
+    settings = model.Settings(nco_freq=freq, nco_commands=[load])
+    result = model.run(samples, settings=settings, decimate=False)
+    first = 40 - 13
+    assert result.phase[first - 1, 0] == ((first - 1) * 8 * freq) & model.MASK32
+    for k in range(model.LANES):
+        assert result.phase[first, k] == (k * 0x01000000) & model.MASK32
+        assert result.phase[first + 1, k + 4] == ((k + 12) * 0x01000000) & model.MASK32
+
+    y = np.full(8, 20000, dtype=np.int64)
+    i, q = model.mix(y, np.full(8, 1 << 30, dtype=np.int64))
+    assert np.all(i == (20000 * -101 + 16384) >> 15) and np.all(q == (-20000 * 32767 + 16384) >> 15)
+
+
+def test_out_valid_rule():
+    cycles = 60
+    gap = 30
+    samples = np.zeros((model.LANES, cycles, model.SLOTS), dtype=np.int64)
+    valid = np.ones((model.LANES, cycles), dtype=bool)
+    valid[2, gap] = False
+    result = model.run(samples, valid)
+    for m in range(cycles):
+        expected = 6 <= m <= cycles - 6 and not gap - 5 <= m <= gap + 6
+        assert bool(result.out_valid[m]) == expected, m
+    assert not result.good[gap]
+
+    lane_on = np.ones((model.LANES, cycles), dtype=bool)
+    lane_on[2, :] = False
+    result = model.run(samples, valid, lane_on=lane_on)
+    assert result.good[gap] and result.out_valid[gap]
+    assert np.all(result.y[:, [2, 6]] == 0)
+
+
+def test_snapshot_and_registers():
+    vectors = [(v << 100) | (v * 0x0102030405060708090A0B0C0D) for v in range(1024)]
+    for index in (0, 1, 2, 3, 4, 1023, 4095):
+        vector, part = index >> 2, index & 3
+        assert model.snapshot_word(vectors, index) == (vectors[vector] >> (32 * part)) & 0xFFFFFFFF
+    assert model.snapshot_location(0x2A5) == (2, 0xA5)
+    macros = model.snapshot_macros(vectors)
+    assert macros[3][255] == vectors[1023] and macros[1][0] == vectors[256]
+
+    registers = model.RegisterMap()
+    expected = {0x0000: 0x46440001, 0x0004: 0x1F, 0x0010: 0, 0x0018: 0x0040000C,
+                0x001C: 1, 0x0020: 4, 0x0024: 16, 0x0028: 0, 0x002C: 0,
+                0x0100: 0, 0x0104: 0x8000, 0x0108: 0, 0x0134: 0x8000}
+    for address, value in expected.items():
+        assert registers.read(address) == (value, model.OKAY), hex(address)
+
+    assert registers.write(0x0004, 0x3, strobe=0x7) == model.SLVERR
+    assert registers.read(0x0004) == (0x1F, model.OKAY)
+    assert registers.read(0x0030) == (0, model.SLVERR)
+    assert registers.write(0x0018, 0x00100002) == model.OKAY
+    assert registers.read(0x0018) == (0x00100004, model.OKAY)
+    assert registers.write(0x0118, 0xFFFF8000) == model.OKAY
+    assert registers.corrections.skew[1] == -32768 and registers.read(0x0118)[0] == 0x8000
+
+    registers.accumulators[2][3] = -5
+    assert registers.read(0x0200 + 0x40 + 0x18) == (0xFFFFFFFB, model.OKAY)
+    assert registers.read(0x0204 + 0x40 + 0x18) == (0xFFFFFFFF, model.OKAY)
+    registers.snapshot = vectors
+    assert registers.read(0x4000 + 4 * 4093) == (model.snapshot_word(vectors, 4093), model.OKAY)
+    registers.snapshot_state = 2
+    assert registers.read(0x4000) == (0, model.SLVERR)
+
+
+def test_estimator_rules():
+    accumulators = [[100, 1000, 50, 80], [-40, 1100, 20, 90], [0, 900, 10, 10], [20, 950, 60, 60]]
+    start = model.Corrections(offset=[0, 2047, 0, -2047], gain=[32768, 65535, 0, 32768],
+                              skew=[0, 32767, 100, -100])
+    result = model.decide(accumulators, [1, 1, 1, 1], start, model.Steps(1, 4, 16))
+    assert result.offset == [1, 2046, -1, -2047]
+    assert result.gain == [32764, 65531, 4, 32772]
+    changes = [result.skew[k] - start.skew[k] for k in range(4)]
+    assert changes == [64, 0, -64, -64] and result.skew[1] == 32767
+
+    result = model.decide(accumulators, [1, 1, 0, 1], start, model.Steps(1, 4, 16))
+    assert result.skew == start.skew
+    assert result.offset == [1, 2046, 0, -2047]
+    assert result.gain == [32772, 65535, 0, 32768]
+
+    result = model.decide(accumulators, [0, 1, 1, 1], start, model.Steps(1, 4, 16))
+    assert result.skew == start.skew
+    assert result.offset == [0, 2046, 1, -2046]
+    assert result.gain == [32768, 65535, 4, 32768]
+
+    result = model.decide(accumulators, [1, 0, 1, 0], start, model.Steps(1, 4, 16))
+    assert result.skew == start.skew and result.gain == start.gain
+    assert result.offset == [1, 2047, -1, -2047]
+
+
+def test_write_addresses():
+    valid = [0] * 3 + [1] * 40 + [0] * 40 + [1] * 5
+    addresses = model.write_addresses(valid)
+    assert addresses[:3] == [None] * 3
+    assert addresses[3:59] == [i % 16 for i in range(56)]
+    assert addresses[59:83] == [None] * 24
+    assert addresses[83:] == [0, 1, 2, 3, 4]
+    assert model.occupancy_error(0) and model.occupancy_error(13)
+    assert not model.occupancy_error(1) and not model.occupancy_error(12)
+
+
+def test_derivative_sets():
+    scale = 2 ** model.COEFFICIENTS["derivative"]["fraction_bits"]
+    include = (ROOT / "rtl" / "ddc_derivative_taps.vh").read_text().splitlines()
+    assert include[0].startswith("// generated by model/gen_coefficients.py")
+    widest = 0.0
+    for taps in (5, 7, 9, 11, 13):
+        coefficients = model.derivative_coefficients(taps)
+        band = model.derivative_band(taps)
+        assert len(coefficients) == (taps - 1) // 2, taps
+        assert band >= widest, f"band of TAPS {taps} narrower than a shorter set"
+        widest = band
+
+        dc = 2 * sum(i * c for i, c in enumerate(coefficients, start=1)) / scale - 1
+        assert abs(dc) <= 0.05, f"TAPS {taps} is {100 * dc:.1f}% off at zero frequency"
+        for f in np.linspace(band / 2000, band, 2000):
+            response = sum(2 * c * math.sin(2 * math.pi * i * f)
+                           for i, c in enumerate(coefficients, start=1))
+            error = response / scale / (2 * math.pi * f) - 1
+            assert abs(error) <= 0.05, f"TAPS {taps} is {100 * error:.2f}% off at {f:.4f} fs"
+
+        stated = [line for line in include if line.startswith(f"// taps {taps}:")]
+        assert len(stated) == 1 and f"from 0 to {band:.3f} fs" in stated[0], stated
+
+
+def test_generated_files_current():
+    for name, text in gen_coefficients.generate().items():
+        assert (ROOT / name).read_text() == text, f"{name} differs from its generator"
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    failed = []
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}")
+        except Exception:
+            failed.append(name)
+            print(f"FAIL {name}")
+            traceback.print_exc(limit=2)
+    print(f"{len(tests) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
