@@ -1,0 +1,195 @@
+Integration
+===========
+
+Fulda-DDC is delivered as one hard macro, ``fulda_ddc``, in ASAP7 with routing on M1
+to M7. It sits as a 540 x 90 um strip between the sub-converter back ends on its north
+edge and the JESD204C transmitter on its south edge, and the calibration firmware
+reaches it through an AXI4-Lite slave on its west edge. This chapter lists what the
+chip integrator receives and what the block expects from its surroundings. The port
+behaviour is specified in the Interface chapter.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``build/fulda_ddc/final.gds``
+     - Lanes and SRAMs merged in.
+   * - Abstract
+     - ``build/fulda_ddc/views/fulda_ddc.lef``
+     - Obstructions on M1 to M7, supply pins on M7.
+   * - Timing, slow
+     - ``build/fulda_ddc/views/fulda_ddc_slow.lib``
+     - SS, 0.63 V, 100 C.
+   * - Timing, typical
+     - ``build/fulda_ddc/views/fulda_ddc_typical.lib``
+     - TT, 0.70 V, 25 C.
+   * - Timing, fast
+     - ``build/fulda_ddc/views/fulda_ddc_fast.lib``
+     - FF, 0.77 V, 0 C.
+   * - Netlist
+     - ``build/fulda_ddc/final.v``
+     - Top netlist. The lane netlist is ``build/ddc_lane/final.v``.
+   * - Parasitics
+     - ``build/fulda_ddc/views/fulda_ddc_slow.spef``, ``..._fast.spef``
+     - One file a corner. The lane has its own files under ``build/ddc_lane/views``.
+   * - Constraints, functional
+     - ``constraints/fulda_ddc.func.sdc``
+     - Reads ``constraints/fulda_ddc.interfaces.sdc``.
+   * - Constraints, scan shift
+     - ``constraints/fulda_ddc.shift.sdc``
+     - Reads the same interface file.
+
+Each Liberty view is written in a session with one corner loaded, so its
+clock-to-output arcs belong to that corner alone. The views are written without an
+input driving cell, and the integrator's own driver is added at the chip level.
+
+Pins
+----
+
+Pins are grouped by edge as given in the specification under Floorplan. The pins of
+sub-converter *K* lie above lane *K*, whose region starts at x = 110, 218, 326 and
+434 um for *K* = 0 to 3 and is 104 um wide. ``clk_core``, ``clk_cfg`` and ``rst_core_n``
+are at the middle of the north edge, and ``out_data`` and ``out_valid`` at the middle of
+the south edge. Every port that switches has a buffer inside the block.
+
+Clocks
+------
+
+``clk_core`` and ``clk_cfg`` must come from the same generator. ``clk_cfg`` is its
+divide-by-two, and its rising edges must coincide with every second rising edge of
+``clk_core`` at the block pins. The paths between the two are timed as single-cycle
+paths with the edges taken as aligned, so an offset between them at the pins is taken
+from the 25 ps setup uncertainty and the 8 ps hold uncertainty.
+
+Each ``clk_subK`` must have the same frequency as ``clk_core`` (same source). Its phase
+may drift slowly. The elastic buffer tolerates a drift of five cycles in one direction
+and six in the other, counted from the last alignment. Beyond that the lane reports an
+error and the block realigns itself, with ``out_valid`` low for 16 outputs.
+
+Resets
+------
+
+All resets are active low and asynchronous, and each must be applied with every clock
+running. The minimum lengths are 16 cycles of its own clock for ``rst_subK_n`` and
+``rst_core_n`` and 8 ``clk_cfg`` cycles for ``rst_cfg_n``. The resets may be released
+in any order. The effect of each reset alone is given in the Interface chapter.
+
+At power-up all resets are asserted together. The sub-converters must then start their
+valid streams after every ``rst_subK_n`` has been released.
+
+Sub-converter requirements
+--------------------------
+
+- ``subK_data`` and ``subK_valid`` change no earlier than 60 ps and are stable no later
+  than 355 ps after the rising edge of ``clk_subK`` at the block pins.
+- The four sub-converters raise valid on the same sample index, when starting and after
+  every stop.
+- A gap in valid of at most 15 cycles is allowed. Its words are read as zero and the
+  outputs that depend on them have ``out_valid`` low.
+- A sub-converter that stops holds valid low for at least 32 cycles. All four stop and
+  restart together.
+- After a reset of any ``clk_subK`` domain, the four streams must stop together for at
+  least 32 cycles and restart on one sample index before the output becomes valid again.
+
+Transmitter and firmware
+------------------------
+
+The transmitter captures ``out_data`` and ``out_valid`` on ``clk_core``. They are
+valid 400 ps before the next rising edge and held 30 ps after it. The block delivers
+two complex samples every cycle and marks each pair with ``out_valid``.
+
+The AXI4-Lite master must present its inputs within 890 ps of a ``clk_cfg`` edge and
+receives the outputs 890 ps before the next edge. The slave serves one transaction at a
+time, so a master with several outstanding requests waits. A reset of the slave
+(``rst_cfg_n``) abandons a transaction under way, so the master must be reset with it.
+
+Scan
+----
+
+The block has a functional mode and a scan shift mode. In shift mode ``test_mode`` and
+``scan_en`` are held at 1, every clock root runs at 200 MHz and every clock gate is
+open. The 50 chains and their clocks are listed in the Interface chapter under Scan.
+The tester drives ``scan_in`` and samples ``scan_out`` with 2,500 ps of input and
+output delay against the chain's clock. The block has no capture-mode constraints, and
+the ASAP7 scan flop inverts the data from one flop to the next.
+
+Supply
+------
+
+The block has one supply (``VDD``, ``VSS``) at the kit's nominal 0.70 V. The top grid
+ends in straps on M7, which the chip grid must feed from above. Static IR drop is
+limited to 3% in total, 2% of it at the top and 1% inside each lane. The analysis takes
+each SRAM as 5 mW, an estimate.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Functional mode
+     - Shift mode
+   * - ``clk_core``
+     - 888.89 ps
+     - 5,000 ps
+   * - ``clk_cfg``
+     - 1,777.78 ps, edge-aligned with ``clk_core``
+     - 5,000 ps
+   * - ``clk_sub0`` to ``clk_sub3``
+     - 888.89 ps, asynchronous
+     - 5,000 ps
+   * - Uncertainty
+     - setup 25 ps, hold 8 ps
+     - setup 25 ps, hold 8 ps
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the SRAM
+     - same
+   * - Samples
+     - 60 to 355 ps after ``clk_subK`` at the pins
+     - not timed
+   * - Output
+     - 400 ps output delay, -30 ps minimum, on ``clk_core``
+     - not timed
+   * - AXI4-Lite
+     - 890 ps input and output delay on ``clk_cfg``
+     - not timed
+   * - Scan ports
+     - not used
+     - 2,500 ps against the chain's clock
+   * - Case analysis
+     - none
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+The port budgets count from the mean clock arrival at the block's registers, except the
+sample inputs, which count from the clock at the pins. The only timing exceptions are
+the bounds on the asynchronous crossings (one core period, hold removed), each with its
+reason in the constraint file.
+
+Known limits
+------------
+
+- The SRAMs have only a typical timing and power view, so their timing is derated by
+  10% at every corner and figures that depend on them are estimates.
+- The snapshot SRAMs are not reset. Their contents are undefined until the first
+  capture.
+- A ``clk_subK`` reset, or a sub-converter that stops alone, breaks the tie between
+  buffer address and sample index in that lane. The output stays invalid until the four
+  streams stop and restart together.
+- A ``clk_subK`` reset that starts and ends while the core is in reset is not seen by
+  the alignment control. The streams must then be restarted together.
+- An AXI transaction accepted in the first 7 ``clk_core`` cycles after ``rst_core_n``
+  falls, before the slave sees the reset, completes with SLVERR and has no effect.
+- The top is below its 52% utilisation target, because the strip height is set by the
+  SRAMs and not by the cell area.
+- The sign-off status of the delivered views is given in the README.

@@ -1,0 +1,449 @@
+Specification
+=============
+
+Fulda-DDC is the mismatch-correcting digital down-converter behind a 9 GS/s RF-sampling
+converter built from four time-interleaved sub-converters. Each sub-converter delivers
+two 12-bit samples per 1.125 GHz cycle. The block removes the offset, gain and
+timing-skew mismatch between the sub-converters, mixes the corrected stream to complex
+baseband, decimates it by four and sends two complex 16-bit samples per cycle to the
+JESD204C transmitter. A blind estimation loop keeps the corrections tracking, and the
+calibration firmware can read a 1,024-cycle snapshot of the corrected samples over
+AXI4-Lite. Eight samples enter and two complex samples leave in every cycle.
+
+The block is built in ASAP7 as two levels. The lane partition ``ddc_lane`` is hardened
+once and placed four times. The top ``fulda_ddc`` holds the four lanes, the exchange
+networks, the alignment control, the estimator, the decimator, the snapshot with its
+four ``fakeram_256x128`` SRAMs, the AXI4-Lite slave and the clock trunk. The ports,
+formats and cycle rules are given in the Interface chapter.
+
+Data path
+---------
+
+Each lane captures its sub-converter's words on ``clk_sub`` and passes them through a
+16-word elastic buffer to ``clk_core``. The four lanes read the same word index in the
+same cycle, so the eight samples of one read form eight consecutive samples of the
+9 GS/s stream.
+
+A lane subtracts the offset, applies the gain with a 13 x 16 multiply and sends the
+gain-corrected samples to the top. The top returns the samples of the other three
+lanes in relative order, and the lane builds a window of three words of the stream
+around its own two samples. The derivative filter is an antisymmetric FIR of TAPS taps
+(9 as built, 5 to 13 accepted) with fixed coefficients, built from shift-and-add terms,
+carry-save rows and a parallel-prefix adder (Computer Arithmetic, chapter 2). Its half
+span of at most six samples never reaches beyond the previous and next word, so the
+window always covers three words and the throughput does not depend on TAPS. The skew
+correction subtracts the derivative scaled by the lane's skew estimate. The corrected
+sample *y* is mixed to baseband with a 32-bit NCO and a quarter-wave sine table.
+
+Every lane has fourteen general multipliers: two for gain, two for skew, four for the
+mixer, two for power and four for the neighbour correlations. They are pipelined over
+two cycles, with the partial products reduced to two carry-save rows in the first and
+added by a parallel-prefix adder in the second.
+
+The lane also returns *y* to the top. The top assembles the 128-bit corrected vector
+for the snapshot and sends each lane the corrected samples of its two stream
+neighbours. The accumulators then sum, over an estimation burst, the mean, the power
+and the correlation of *y* with each neighbour. Both sides of every correlation are
+skew-corrected, so the loop balances only when all lanes have equal residual timing.
+
+Estimator loop
+--------------
+
+The estimator runs on its own gated clock in the top. After each burst it reads the
+sixteen accumulator sums, compares each enabled lane with the mean of the enabled
+lanes, and steps each lane's offset, gain and skew by a programmable step in the
+direction that reduces the difference. For skew the measure is the left correlation
+minus the right correlation, and the skew steps have their mean removed because a
+common delay cannot be observed. The new values reach all lanes with one ``ctl_load``
+pulse, so every lane changes its corrections on the same cycle.
+
+While a lane is disabled, its own corrections and the skew of its two stream
+neighbours are frozen, because their correlations involve its zeroed samples. Firmware
+can stop the loop, read every correction and write its own. A decision is skipped when
+the alignment was lost or a gap or error occurred during its burst, so a disturbed
+stream never steps the corrections.
+
+``model/loop_study.py`` runs the bit-accurate lane path and the decision rule on a
+band-limited signal sampled with time skews, at TAPS 9, bursts of 2\ :sup:`12` cycles
+and the reset step sizes. From raw skews of (+2, -2, +2, -2) ps and of (0, 4, 0, 0) ps
+the spread of the residual timing falls below 0.5 ps within about ten bursts. The loop
+then cycles around the balance point by one step, which is 64 LSB of skew or 0.22 ps
+per lane for a full set of four lanes. With one lane disabled the study shows the
+frozen corrections. The study prints its figures when it is run, and those figures are
+the reference for this paragraph.
+
+Decimator
+---------
+
+The decimator filters the eight complex samples of a cycle with two half-band stages.
+HB1 (11 taps) gives four complex samples per cycle and HB2 (27 taps) gives two. Each
+half-band filter has a centre tap of one half and zero taps at every even, non-zero
+distance from the centre, so only the odd taps need multipliers. The taps are
+constants, and each product is built from shift-and-add terms in carry-save form. The
+I and Q streams use the same taps. The output register is on the ungated
+``clk_core``, so it holds zero while the decimator gate is closed, and ``out_valid``
+is derived from the good-word flags of the twelve words that an output depends on.
+
+Snapshot
+--------
+
+The snapshot writes the corrected vector of 1,024 consecutive cycles into the four
+single-port SRAMs, 256 cycles to each, after an arm command and a trigger. The trigger
+is either the arm itself or the first lane error while aligned. The write data is
+pipelined from the corrected-vector network along the south band to the SRAMs in the
+west block. Firmware reads the 1,024 x 128 bits as 4,096 words once the capture has
+ended, and a read during a capture gets SLVERR, so the single port of each SRAM never
+sees a read and a write together. The SRAMs and the snapshot control are clocked from
+the snapshot gate, which is open during a capture and while a snapshot read is served.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and entry
+     - Relation
+   * - ``clk_sub0`` to ``clk_sub3``
+     - 1.125 GHz
+     - sub-converter *K*, north edge above lane *K*
+     - asynchronous to all others
+   * - ``clk_core``
+     - 1.125 GHz
+     - clock generator, middle of the north edge
+     - main clock
+   * - ``clk_cfg``
+     - 562.5 MHz
+     - generator divide-by-two, beside ``clk_core``
+     - synchronous to ``clk_core``, edge-aligned, paths timed
+
+In the lane the clocks are ``clk_sub`` and ``clk_core``, and the SDC clock names equal
+the port names. Paths between ``clk_cfg`` and ``clk_core`` are timed as single-cycle
+paths of one core period. The only asynchronous crossings are the elastic buffer's
+Gray pointer and ``started`` flag, the reset-state handshakes between ``clk_cfg`` and
+``clk_core``, and the reset synchronisers. Each is bounded by a maximum delay of one
+core period without clock latency, with its hold check removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - as above
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - every root at 200 MHz
+     - ``test_mode`` = 1, ``scan_en`` = 1, every clock gate open
+
+Clock gates and the trunk
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Off when
+   * - datapath
+     - each lane
+     - lane disabled
+   * - accumulator
+     - each lane
+     - between estimation bursts
+   * - estimator
+     - top
+     - loop stopped, or between decisions
+   * - decimator
+     - top
+     - output disabled
+   * - snapshot
+     - top
+     - no capture or snapshot read under way
+
+Every gate is an ASAP7 ICG cell behind the ``ddc_clock_gate`` wrapper, whose test
+enable is ``test_mode``. The enable of every gate is registered by a flop placed beside
+the gate but clocked from an ungated branch balanced to the leaf level. The long enable
+paths from across the block therefore end at a flop on the leaf clock, and only the
+short local path meets the early clock at the gate. The estimator's burst decision
+reaches the four accumulator gates through the same number of registers (the decision
+register, a register below each lane, the lane's input register and the gate's enable
+flop), so the gates open on one cycle, three cycles after the decision.
+
+``clk_core`` is distributed by a trunk that is designed and placed by script. It drops
+from the pin at the middle of the north edge on M7 to a root buffer in the south band,
+and runs east and west along the band on M6 at double width and spacing. Taps feed each
+lane's ``clk_core`` pin and the three top gates. The trunk is balanced so that the
+clock pins of all eleven regional gates (two in each lane, three in the top) arrive
+within 30 ps of each other. ``clk_cfg`` follows the same route to the west block.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through
+a two-stage synchroniser (``ddc_reset_sync``). Its two flops are the only flops with an
+asynchronous reset, and every other flop resets synchronously, because the ASAP7 scan
+flops have no asynchronous reset. The core reset is synchronised once in the top and
+sent to the lanes as ``ctl_rst`` through registers, and the top's own logic takes its
+reset through a chain of equal length, so both levels leave reset on the same cycle.
+While a domain is in reset every gate in it is open, so the flops behind the gate see
+clock edges and take the reset. Gates that are off at rest close after the reset ends.
+
+Commands and register accesses cross between ``clk_cfg`` and ``clk_core`` by toggle
+handshakes. Each side exports its synchronised in-reset state to the other, and while
+either side is seen in reset the receiver copies the incoming toggle into its history
+bit. The toggles themselves are not reset. A reset of one side therefore neither
+replays a command nor applies a stale one. The AXI slave holds its ready outputs low for
+registers in a domain that is in reset. The minimum reset lengths and the effect of each
+reset alone are given in the Interface chapter.
+
+Scan
+----
+
+Scan flops replace the plain flops in the layout flow, and the chains are stitched by
+placement. Each chain holds one clock domain and at most 600 flops. A lane has ten
+chains, chain 0 on ``clk_sub`` and chains 1 to 9 on ``clk_core``, which pass to top
+ports 10\ *K* to 10\ *K*\ +9. The top adds chains 40 to 47 on ``clk_core`` and 48 and 49
+on ``clk_cfg``. The ASAP7 scan flop has only an inverted output, so the data in a
+chain may be inverted from one flop to the next. No chain ends on the first stage of a
+synchroniser.
+
+Levels and ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Kind
+     - Contents
+   * - ``ddc_lane``
+     - ``signoff/ddc_lane.toml``
+     - hardened partition, M1 to M5
+     - one lane
+   * - ``fulda_ddc``
+     - ``signoff/fulda_ddc.toml``, ``design.json``
+     - top, M1 to M7
+     - four lanes (``u_lane0`` to ``u_lane3``), exchange, alignment, estimator,
+       decimator, snapshot (``u_snap_ram0`` to ``u_snap_ram3``), AXI slave, trunk
+
+The lane has ``clk_sub``, ``rst_sub_n``, ``sub_data`` and ``sub_valid`` on its north
+edge and every other port on its south edge, ordered by bus so that the top's wiring is
+short. Every lane input on ``clk_core`` goes first into a flop and every lane output
+comes straight from a flop. The top drives each lane input from a flop placed below that
+lane and takes each lane output into a flop placed below it.
+
+Floorplan
+---------
+
+The block is a 6:1 strip between the sub-converter back ends on the north and the
+JESD204C transmitter on the south. Its height is set by the 84 um SRAM, which is kept
+upright (R0 or MY) because its pins and supply stripes are on M4 along one long edge.
+The first outline is 540 x 90 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place
+     - Contents
+   * - north band
+     - 2 um along the north edge
+     - input and clock port buffers
+   * - west block
+     - x = 0 to 110 um, full height
+     - AXI slave and register file beside their west pins, four SRAMs in two facing
+       pairs, snapshot control in the pairs' channels
+   * - lanes 0 to 3
+     - west to east from x = 110 um, 104 x 67 um each, 4 um channels
+     - one ``ddc_lane`` each
+   * - south band
+     - under the lanes, about 20 um
+     - clock trunk and root buffer, exchange registers below each lane, alignment,
+       estimator, decimator, output register
+
+The SRAMs of a pair face each other with their pin edges across a channel that holds
+their address, data and control logic. The left SRAM of a pair is placed MY and the
+right one R0. The pairs sit side by side in the west block, with the AXI slave and the
+register file between the west edge and the first pair.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, above lane *K*
+     - ``clk_subK``, ``rst_subK_n``, ``subK_data``, ``subK_valid``
+   * - north, middle
+     - ``clk_core``, ``clk_cfg`` beside it, ``rst_core_n``
+   * - south, middle
+     - ``out_data``, ``out_valid``
+   * - west
+     - ``s_axi_*``, ``rst_cfg_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The exchange, corrected-vector and baseband buses run along the south band on M4 and
+M6, with repeaters in the band and their register stages below each lane. The trunk's
+M6 route along the band is reserved before placement, and the root buffer's site is
+kept free of other cells.
+
+Power grid
+----------
+
+The lane grid has M1 and M2 rails and M5 straps, with its supply pins on M5 where the top
+joins it. The top grid runs up to M7 and has macro grids over the SRAMs, which connect
+to their M4 supply stripes through M5 and M6 straps. Vias between M6 and M7 straps use
+a cut pitch that keeps the V6 spacing rule.
+
+Static IR drop is limited to 3% of the supply in total. Because the drops of the two
+levels add, the budget is split into 1% inside a lane and 2% at the top. Each SRAM is
+taken as 5 mW in the analysis. That figure is an estimate, since the SRAM has only a
+typical timing and power view.
+
+Derivation of sizes and margins
+-------------------------------
+
+The figures below are the plan's estimates. The first synthesis of each level replaces
+the cell counts and areas, and the floorplan is derived again from them.
+
+Cell area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+A cell is taken as 0.12 um2 on average, and 20% is added for growth through scan (a
+scan flop is 25% larger), the clock tree and timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Basis
+     - Area (um2)
+   * - lane cells
+     - 26,000 x 0.12 x 1.2
+     - 3,744
+   * - lane region at 54%
+     - 3,744 / 0.54
+     - 6,933
+   * - top cells
+     - 20,000 x 0.12 x 1.2
+     - 2,880
+   * - SRAMs
+     - 4 x 16.72 x 84
+     - 5,618
+   * - top area at 52%
+     - (2,880 + 5,618) / 0.52
+     - 16,342
+   * - die
+     - 4 x 6,933 + 16,342
+     - 44,074
+
+At 6:1 the estimated die would be 86 x 514 um, which is lower than the SRAM and its
+keep-out. The 90 um height therefore wins, and the outline is 540 x 90 um (48,600 um2).
+A lane region of 104 x 66 um gives 6,864 um2, 1% short of the 54% figure, so the lane is
+104 x 67 um (6,968 um2, 53.7%). Its height fits the strip with the 2 um north band and
+the 20 um south band, and four lanes with three 4 um channels end at x = 538 um.
+
+The top's own area is the die minus the four lane regions, 48,600 - 4 x 6,968 =
+20,728 um2, so the top reaches about 41% utilisation rather than 52%. The spare area is
+in the south band, and the top utilisation is reported with that cause.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (SS corner)
+     - Limit
+     - Plan
+   * - ``clk_core``, ``clk_cfg`` insertion
+     - 595 ps
+     - trunk 250 + regional tree 300 = 550
+   * - skew, block-wide
+     - 100 ps
+     - 60
+   * - skew, within a partition
+     - 80 ps
+     - 40
+   * - regional gate clock pins
+     - 30 ps
+     - 20
+   * - ``clk_sub`` insertion
+     - 350 ps
+     - 150
+   * - ``clk_sub`` skew
+     - 80 ps
+     - 30
+
+The trunk carries the clock from the north pin down about 80 um to the root buffer,
+then about 220 um east to the tap of lane 3 and a similar distance west to the snapshot
+gate and the west block. These are the longest clock runs in the block. The
+regional tree of a lane starts at its south-edge pin and covers 104 x 67 um. The 45 ps
+between the plan and the insertion limit is the margin for the trunk's wire load and
+the corner.
+
+Exchange reach
+~~~~~~~~~~~~~~
+
+A corrected sample leaves its lane's port register (stage 5), passes a top register
+below the sending lane (stage 6) and a top register below the receiving lane (stage
+7), and is taken into the receiving lane's window register (stage 8). It reaches every
+lane three cycles after leaving its own, which meets the three-cycle requirement.
+
+The lanes start at x = 110, 218, 326 and 434 um. The register stages of a pair of
+lanes are placed at the ends of their regions that face each other, so the longest
+normal hop, from lane 3 to lane 0, runs from x = 434 to x = 214 um (220 um). The
+wrapped next-word sample skips the register below the sending lane and runs from the
+sending lane's pins at the middle of its south edge to the register below the receiving
+lane. The longest such hop, from lane 0 (pins at x = 162 um) to lane 3 (register at
+x = 434 um), is 272 um. Every hop therefore stays below 300 um, the length that the
+plan allows a top hop within one period. The placement runs of the top check it.
+
+Port budgets of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is timed on its own with budgets at its pins, taken against its mean
+``clk_core`` arrival and given as fractions of the period so that they follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Ports
+     - Budget outside the lane
+     - Reason
+   * - ``clk_core`` inputs (``ctl_*``, ``acc_sel``, ``xi_data``, ``yi_data``)
+     - input delay 40% (355 ps), minimum 0
+     - Driven from a top register placed below the lane, at most half a lane width
+       from the pin, with the top's clock skew against the lane.
+   * - ``clk_core`` outputs (``xo_data``, ``yo_data``, ``bb_data``, ``acc_data``,
+       ``sts_*``)
+     - output delay 45% (400 ps), minimum 0
+     - The wrapped exchange hop of up to 272 um starts at these pins and ends at a top
+       register, with the skew against the lane.
+   * - ``sub_data``, ``sub_valid``
+     - input delay 40 to 375 ps against the lane's ``clk_sub`` pin
+     - The block-level window of 60 to 355 ps, widened by 20 ps each way for the
+       different port buffers of data and clock in the north band.
+
+Both kinds of lane port path are single paths from a flop to a pin or from a pin to a
+flop. They cross at most the 104 um width of the lane and keep 464 ps (outputs) and
+509 ps (inputs) of the period after the 25 ps uncertainty. The top's paths need most
+of the period for wire. Hold across the boundary is repaired at the top, and the lane
+is hold-clean with a zero outside delay.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT cells may make up at most 32% of the cells of each level. Synthesis maps with LVT,
+RVT and SLVT, and the first threshold named (LVT) gives the flops and clock buffers.
+The paths that need SLVT are the multiplier stages and the derivative filter's
+carry-save tree. If the multipliers take about 40% of a lane's cells and half of those
+are on near-critical paths, the share is about 20%, inside the limit. The share is
+measured at each level after placement and after routing, and it is reported against
+the limit in runs/.
