@@ -1,0 +1,9 @@
+`ifndef DDC_CONFIG_VH
+`define DDC_CONFIG_VH
+
+// derivative filter length, odd, 5 to 13
+`ifndef DDC_TAPS
+`define DDC_TAPS 9
+`endif
+
+`endif
