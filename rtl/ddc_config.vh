@@ -3,7 +3,7 @@
 
 // derivative filter length, odd, 5 to 13
 `ifndef DDC_TAPS
-`define DDC_TAPS 9
+`define DDC_TAPS 5
 `endif
 
 `endif
