@@ -4,9 +4,10 @@ source flow/scripts/read_design.tcl
 
 # outline
 # The core holds the synthesised cell area with 20% growth for scan, repair
-# and the clock tree at 54%, in the 104:66 shape of the lane's region.
-set die_width 126.90
-set die_height 81.27
+# and the clock tree at 54%, in the 104:66 shape of the lane's region:
+# 4,140 um2 x 1.2 / 0.54 = 9,200 um2, a core of 2,230 sites by 283 rows.
+set die_width 122.58
+set die_height 78.57
 set core_margin 1.08
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
