@@ -83,7 +83,7 @@ module ddc_decimator (
                     .STAGE          (1),
                     .PAIRS          (3),
                     .MIDDLE_ROWS    (4),
-                    .FINAL_REGISTER (0)
+                    .FINAL_REGISTER (1)
                 ) u_sum (
                     .clk    (clk_gated),
                     .early  (early),

@@ -35,20 +35,18 @@ module ddc_output (
         end
     end
 
-    // two stages that only set the output latency to 36 cycles
+    // one stage that only sets the output latency to 36 cycles
     reg [63:0] delay_q;
-    reg [63:0] delay_next_q;
 
     always @(posedge clk_gated) begin
         delay_q <= decimated;
-        delay_next_q <= delay_q;
     end
 
     reg [63:0] data_q;
     reg        valid_q;
 
     always @(posedge clk) begin
-        data_q <= enable_q ? delay_next_q : 64'd0;
+        data_q <= enable_q ? delay_q : 64'd0;
     end
 
     // out_valid falls at the first edge of a core reset, before the reset chain arrives
