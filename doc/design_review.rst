@@ -5,7 +5,9 @@ The first plan was reviewed against the requirements before any design work. The
 reviewers had no part in the plan and worked concrete cases through it, in three
 classes: ordinary operation, limits and mode changes, and budgets. Every finding below
 was fixed in the plan before the RTL was written. Bench runs are runs of
-``tb/fulda_ddc_tb.v`` with the named ``+test`` argument.
+``tb/fulda_ddc_tb.v`` with the named ``+test`` argument, started by
+``tests/run_bench.sh`` (``--taps`` selects the filter length of the build). Model tests
+are the functions of ``model/test_model.py``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,8 @@ was fixed in the plan before the RTL was written. Bench runs are runs of
      - Relative lane order (lane *k* sees sample 8m+k+q+4s). The top swaps the slots
        of a wrapping source and passes its next-cycle sample through one register
        fewer.
-     - ``+test=impulse`` at TAPS 9, and at TAPS 5 and 13 with the bench built for
-       them. ``model/test_model.py`` (sample order and wrap).
+     - ``+test=impulse`` at TAPS 5, 9 and 13. Model test
+       ``test_sample_order_and_exchange``.
    * - R2
      - With 8 words and a ready threshold of 4, the synchroniser lag and the start path
        left 9 to 11 words in the buffer at the first read, so it overflowed at every
@@ -33,7 +35,8 @@ was fixed in the plan before the RTL was written. Bench runs are runs of
      - high
      - 16 words, ready on the first synchronised word, one common start address,
        seen occupancy 6 at the first read.
-     - ``+test=startup``, with different ``clk_subK`` phases and drift.
+     - ``+test=startup``, with different ``clk_subK`` phases and drift, and the
+       four-cycle ready rule.
    * - R3
      - The correlations multiplied skew-corrected samples by uncorrected neighbours.
        From raw skews of (+2, -2, +2, -2) ps the loop settled at corrections of
@@ -41,24 +44,25 @@ was fixed in the plan before the RTL was written. Bench runs are runs of
      - high
      - Lanes return *y* on ``yo_data`` and receive their neighbours' corrected *y* on
        ``yi_data``, so both sides of each correlation are corrected.
-     - ``model/loop_study.py`` from (+2, -2, +2, -2) and (0, 4, 0, 0) ps.
-       ``model/test_model.py`` (loop sign). ``+test=loop``.
+     - ``model/loop_study.py --taps 5`` from (+2, -2, +2, -2) and (0, 4, 0, 0) ps.
+       Model test ``test_loop_sign``. ``+test=loop``.
    * - R4
      - Disabling lane 2 zeroed the correlations of lanes 1 and 3, whose skews then ran
        apart to saturation. With its read side gated, lane 2 also overflowed and
        dropped ``out_valid`` for every lane.
      - high (overflow), medium (skew drift)
      - The read side stays on the ungated clock, a disabled lane's errors are masked,
-       its neighbours' skew is frozen, and its outputs are zero for 24 cycles after it
-       is enabled again.
-     - ``+test=disable``. ``model/loop_study.py`` (disabled lane).
+       its neighbours' gain and skew are frozen, and the enable applies per read word,
+       so a disabled word is zero at every stage.
+     - ``+test=disable``. ``model/loop_study.py --taps 5`` (lane 2 disabled). Model
+       test ``test_estimator_rules``.
    * - R5
      - A rule that zeroed every odd tap also zeroed the centre tap of HB1, which gave
        full gain in the folding band.
      - medium
      - Centre tap one half, taps at an even non-zero distance from the centre zero.
      - ``model/halfband_response.py`` against the stated ripple and attenuation.
-       ``model/test_model.py`` (centre tap).
+       Model test ``test_halfband_centre_and_folding_band``.
    * - R6
      - After a ``rst_cfg_n`` pulse, a short valid gap on one lane, or one drift
        underflow, alignment waited for every valid input to be low for 16 cycles, which
@@ -75,8 +79,8 @@ was fixed in the plan before the RTL was written. Bench runs are runs of
      - high
      - Every gate is open while its domain is in reset. The minimum reset lengths
        cover the enable flop, the gate and the ``ctl_rst`` chain with two spare cycles.
-     - ``+test=reset_random``. Gate-level bench runs from random starts at sign-off.
-       The four-state reset simulation.
+     - ``+test=reset_random``. The four-state reset simulation and the gate-level
+       bench runs from random starts come with sign-off and are not run yet.
    * - R8
      - A configuration reset alone cleared the request toggle and data, and the core
        applied the stale value (all lanes disabled). A core reset alone replayed a
@@ -90,25 +94,27 @@ was fixed in the plan before the RTL was written. Bench runs are runs of
      - A lane region of 102 x 62 um held 6,324 um2, against 6,644 um2 needed at 54%,
        and widening it overran the 540 um outline.
      - high
-     - Lanes of 104 x 67 um, a 20 um south band and a 20% growth
-       allowance, derived again at the first synthesis.
-     - Floorplan and placement run, see runs/, with ``scripts/check_floorplan.tcl``
-       at each level.
+     - A 20% growth allowance, with the outline derived again at the first
+       synthesis. The lane is 122.58 x 78.57 um and the top 639.41 x 106.65 um.
+     - ``runs/lane_taps5_outline.rst`` and the top floorplan and placement run
+       (``runs/top_placement.rst``), with ``scripts/check_floorplan.tcl`` at each
+       level.
    * - R10
      - Enable flops clocked beside their gates, at about 255 ps, sat about 295 ps
        ahead of the leaves at 550 ps, against the 80 ps partition skew limit.
      - high
      - Enable flops are placed beside the gate but clocked from an ungated branch
        balanced to the leaf level.
-     - Clock tree run, see runs/, with the skew report and sign-off's clock checks.
+     - The clock-tree run of the next flow stage, with its skew report and sign-off's
+       clock checks. It is not run yet.
    * - R11
      - Two samples of -32,768 per cycle for 2\ :sup:`16` cycles give a power sum of
        2\ :sup:`47`, one more than a signed 48-bit register holds, so it wrapped.
      - medium
      - Symmetric saturation to ±32,767 at every 16-bit stage output.
-     - ``+test=fullscale`` (negative full-scale input over the longest burst).
-       ``model/test_model.py`` (48-bit power sum).
+     - ``+test=fullscale`` (negative full-scale input over the longest burst). Model
+       tests ``test_full_scale_negative_dc`` and ``test_symmetric_saturation``.
 
 The requirement that all four accumulator gates open on one cycle is covered by
-``tests/acc_gate_tb.v``, which prints the first gated clock edge of every lane in each
-burst and fails when they differ.
+``tests/acc_gate_tb.v`` (``tests/run_bench.sh --acc-gate``), which prints the first
+gated clock edge of every lane in each burst and fails when they differ.

@@ -2,7 +2,7 @@ Integration
 ===========
 
 Fulda-DDC is delivered as one hard macro, ``fulda_ddc``, in ASAP7 with routing on M1
-to M7. It sits as a 540 x 90 um strip between the sub-converter back ends on its north
+to M7. It sits as a 639.41 x 106.65 um strip between the sub-converter back ends on its north
 edge and the JESD204C transmitter on its south edge, and the calibration firmware
 reaches it through an AXI4-Lite slave on its west edge. This chapter lists what the
 chip integrator receives and what the block expects from its surroundings. The port
@@ -56,8 +56,8 @@ Pins
 ----
 
 Pins are grouped by edge as given in the specification under Floorplan. The pins of
-sub-converter *K* lie above lane *K*, whose region starts at x = 110, 218, 326 and
-434 um for *K* = 0 to 3 and is 104 um wide. ``clk_core``, ``clk_cfg`` and ``rst_core_n``
+sub-converter *K* lie above lane *K*, whose region starts at x = 135, 261.58, 388.16
+and 514.74 um for *K* = 0 to 3 and is 122.58 um wide. ``clk_core``, ``clk_cfg`` and ``rst_core_n``
 are at the middle of the north edge, and ``out_data`` and ``out_valid`` at the middle of
 the south edge. Every port that switches has a buffer inside the block.
 
@@ -117,7 +117,7 @@ Scan
 
 The block has a functional mode and a scan shift mode. In shift mode ``test_mode`` and
 ``scan_en`` are held at 1, every clock root runs at 200 MHz and every clock gate is
-open. The 50 chains and their clocks are listed in the Interface chapter under Scan.
+open. The 55 chains and their clocks are listed in the Interface chapter under Scan.
 The tester drives ``scan_in`` and samples ``scan_out`` with 2,500 ps of input and
 output delay against the chain's clock. The block has no capture-mode constraints, and
 the ASAP7 scan flop inverts the data from one flop to the next.
@@ -190,6 +190,11 @@ Known limits
   the alignment control. The streams must then be restarted together.
 - An AXI transaction accepted in the first 7 ``clk_core`` cycles after ``rst_core_n``
   falls, before the slave sees the reset, completes with SLVERR and has no effect.
-- The top is below its 52% utilisation target, because the strip height is set by the
-  SRAMs and not by the cell area.
+- The top is below its 52% utilisation target, because the strip is sized by the row
+  of lanes and not by the top's cell area.
+- The longest exchange hop (lane 0 to lane 3, about 324 um) and the path from the
+  register file to lane 3 (about 400 um) exceed the 300 um allowed for a top hop in one
+  period. Their timing is a known risk until the routed top meets it.
+- The lanes are built with a 5-tap derivative filter, which limits the skew
+  correction to the band from 0 to 0.275 of the 9 GS/s sample rate.
 - The sign-off status of the delivered views is given in the README.

@@ -189,13 +189,13 @@ the north edge above lane *K*.
      - 0 in the functional mode, 1 in scan shift.
    * - ``scan_in``
      - in
-     - 50
+     - 55
      - chain clock
      - west
      - Scan chain inputs (see Scan).
    * - ``scan_out``
      - out
-     - 50
+     - 55
      - chain clock
      - west
      - Scan chain outputs.
@@ -306,7 +306,7 @@ table is Q[*i*] = round(32767·sin(π/2·(*i*\ +0.5)/256)) for *i* = 0 to 255. W
      - -Q[*j*]
      - Q[*i*]
 
-The derivative filter is an antisymmetric FIR of TAPS taps (TAPS odd, 5 to 13, 9 as
+The derivative filter is an antisymmetric FIR of TAPS taps (TAPS odd, 5 to 13, 5 as
 built), designed for the smallest peak relative error up to its band edge. The half-band filters
 are symmetric, their centre tap is 2\ :sup:`15` (one half) and the taps at an even,
 non-zero distance from the centre are zero. The committed taps must meet these figures:
@@ -568,7 +568,8 @@ under Port budgets of the lane.
      - 10
      - chain clock
      - S
-     - Chain 0 is on clk_sub, chains 1 to 9 on clk_core.
+     - Chain 0 is on clk_sub (439 flops), chains 1 to 9 on clk_core (about 346
+       flops each).
    * - ``scan_out``
      - out
      - 10
@@ -666,6 +667,10 @@ cycle *c*\ -13 gets slot-0 phase ``ctl_nco_phase``. In both cases f is taken fro
 the same cycle, and the top keeps ``ctl_nco_freq`` and ``ctl_nco_phase`` stable in both
 pulse cycles. After ``ctl_rst`` the phase and f are zero.
 
+The values sampled with ``ctl_start`` in cycle *c* reach the NCO 14 cycles later. A
+``ctl_nco_load`` in cycles *c*\ +1 to *c*\ +14 replaces them, and the restart of the
+start then uses the values of the load. The top spaces NCO loads 32 cycles apart.
+
 The top drives ``ctl_nco_phase`` = *k*·f to lane *k*, so the phase of sample *n* is
 (*n* - *n*\ :sub:`0`)·f mod 2\ :sup:`32`, where *n*\ :sub:`0` is sample 0 of the word
 named in the rule above.
@@ -680,7 +685,8 @@ registers of equal depth. For ``ctl_acc_run`` high at the lane pins in cycles *a
 cycle *a*\ +2, and the accumulators load at the *L* rising edges that end cycles
 *a*\ +2 to *a*\ +\ *L*\ +1. The first of these edges loads the products (clear), the
 others add them. The burst therefore covers the words read in cycles *a*\ -19 to
-*a*\ +\ *L*\ -20.
+*a*\ +\ *L*\ -20. The sums are held in carry-save form and resolved on the
+``acc_data`` read path, so ``acc_data`` always shows the resolved value.
 
 With *y*\ :sub:`0` and *y*\ :sub:`1` the lane's corrected samples of a word, the sums
 are:
@@ -716,32 +722,33 @@ A disabled lane keeps its buffer read side, its NCO, its control input registers
 its status logic on the ungated clk_core, so it stays aligned and takes corrections,
 ``ctl_start`` and ``ctl_nco_load`` while disabled.
 
-For ``ctl_enable`` falling at the lane pins in cycle *c* and rising again in cycle *e*,
-``xo_data``, ``yo_data`` and ``bb_data`` are zero in cycles *c*\ +2 to *e*\ +25 and
-carry their normal values in all other cycles. The datapath gate closes in cycle
-*c*\ +26, after 24 cycles of zero output, and opens again in cycle *e*\ +2. The 24
-cycles after the opening flush the pipeline, so the first values after them are the
-normal ones. Expressed in read words, the other lanes and the snapshot see the lane's
-samples as zero for these words:
+The enable applies per read word. A word read in cycle *r* is on when ``ctl_enable``
+was 1 at the lane pins in cycle *r*\ -1. An off word has *x*, *y*, I and Q forced to
+zero at every stage, and an on word is computed normally. For ``ctl_enable`` falling
+in cycle *c* and rising again in cycle *e*, the words read in cycles *c*\ +1 to *e* are
+off, and the ports carry zero in these cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Stage
-     - Words read in cycles
+     - Zero in cycles
    * - ``xo_data``
      - 5
-     - *c*\ -3 to *e*\ +20
+     - *c*\ +6 to *e*\ +5
    * - ``yo_data``
      - 16
-     - *c*\ -14 to *e*\ +9
+     - *c*\ +17 to *e*\ +16
    * - ``bb_data``
      - 20
-     - *c*\ -18 to *e*\ +5
+     - *c*\ +21 to *e*\ +20
 
-Inside the lane the stages keep their normal values for the words that reach a
-port unforced. The accumulators of a disabled lane are not used by the estimator.
+The datapath gate closes in cycle *c*\ +26, after the last on word has left the
+pipeline, and opens again in cycle *e*\ +2. Note that the derivative window
+of an on word can hold an off word of its own lane, so the lane's *y* and the *y* of
+its stream neighbours differ from the undisturbed values for one word on each side of
+the off words. The accumulators of a disabled lane are not used by the estimator.
 
 Elastic buffer and alignment
 ----------------------------
@@ -800,9 +807,10 @@ stops only with ``ctl_rst``.
 Alignment
 ~~~~~~~~~
 
-The top aligns the lanes when every enabled lane shows ``sts_ready``. In the decision
-cycle *D*, in which the lane pins show that condition, the top takes *P*, the
-``sts_wr_ptr`` of the lowest-numbered enabled lane. It drives ``ctl_start`` to all four
+The top aligns the lanes when every enabled lane has shown ``sts_ready`` at its pins for
+four consecutive cycles. The fourth of these is the decision cycle *D*, in which the
+top takes *P*, the ``sts_wr_ptr`` of the lowest-numbered enabled lane. The four-cycle
+wait keeps the first read from reaching the word before the first word of the stream. It drives ``ctl_start`` to all four
 lanes in cycle *D*\ +3 with ``ctl_rd_addr`` = (*P* + 4 - 6) mod 16, where 4 is the number of
 cycles from the decision to the first read in cycle *D*\ +4. The lowest-numbered enabled
 lane then reports ``sts_level`` = 6 for the first read, and the other lanes 6 ± 1
@@ -826,8 +834,8 @@ It leaves the aligned state in the following cases.
      - Realigns in the same way, without a sticky bit.
    * - ``sts_ready`` of an enabled lane falls
      - Marks the tie between address and sample index as lost. The top waits until all
-       four lanes show ``sts_ready`` low in one cycle (a common stream stop), then until
-       every enabled lane is ready, and then starts.
+       four lanes show ``sts_ready`` low in one cycle (a common stream stop), and then
+       starts by the four-cycle rule above.
 
 A clk_sub reset or a stopped sub-converter is what makes ``sts_ready`` fall, and both
 break the tie between address and sample index in that lane. Only a common stop and
@@ -852,7 +860,9 @@ later HB1 results, so output *r* depends on the words read in cycles *r*\ -6 to 
 ``out_data`` holds output *r* in cycle *r*\ +36. ``out_valid`` is high in that cycle
 when all twelve words *r*\ -6 to *r*\ +5 were good. While ``out_valid`` is low,
 ``out_data`` still carries the filter output, which is undefined after a core reset
-until the first aligned words have passed the decimator.
+until the first aligned words have passed the decimator. The 16 cycles from
+``bb_data`` (stage 20) to ``out_data`` include two fixed padding stages.
+``out_valid`` falls at the first clk_core edge after ``rst_core_n`` falls.
 
 While CTRL.out_enable is 0 the decimator gate is closed, ``out_valid`` is low and
 ``out_data`` is zero. When out_enable is cleared with effect in cycle *E* (see
@@ -880,13 +890,20 @@ a burst of L = 2\ :sup:`BURST.log2len` cycles and a decision.
    * - Step
      - Cycle at the lane pins
    * - First burst after loop_run is set with effect in cycle *E*
-     - ``ctl_acc_run`` high from cycle *a* = *E* + 1 + G for L cycles
-   * - Decision of a burst whose last cycle is *b*
-     - ``ctl_load`` in cycle *b* + 64
+     - ``ctl_acc_run`` high from cycle *a* = *E* + 1 + G for L cycles. G = 0 acts
+       as G = 1 here, so that burst starts in cycle *E*\ +2.
+   * - Burst decision in cycle *x*
+     - ``ctl_acc_run`` rises at all lane pins in cycle *a* = *x*\ +2, and the first
+       gated accumulator edge ends cycle *a*\ +2
+   * - Update of a burst whose last cycle at the pins is *b*
+     - Correction registers written in cycle *b*\ +63, ``ctl_load`` in cycle
+       *b*\ +64
    * - Next burst
      - ``ctl_acc_run`` rises in cycle *b* + 64 + G
 
-``acc_sel`` is held by the estimator from cycle *b*\ +1 to *b*\ +64. L and G are
+``acc_sel`` is held by the estimator from cycle *b*\ +1 to *b*\ +64. The update is a
+fixed sequence of 64 steps, and all twelve corrections are stepped in step 62, which is
+cycle *b*\ +63. L and G are
 sampled when a burst and a gap begin, and the steps when the decision is made.
 BURST.gap should be at least 20, so that a burst sums only words that carry the
 corrections of the previous decision.
@@ -971,11 +988,13 @@ The SNAPSHOT window holds 4096 words. Word *i* at byte address 0x4000 + 4\ *i* i
 AXI4-Lite slave
 ---------------
 
-The slave serves one transaction at a time. It accepts a write by raising
-``s_axi_awready`` and ``s_axi_wready`` together for one clk_cfg cycle, once both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high. It accepts a read by raising
-``s_axi_arready``. A new transaction is accepted only after the previous response
-handshake has completed.
+The slave serves one transaction at a time. A write is accepted only with
+``s_axi_awvalid`` and ``s_axi_wvalid`` both high. One clk_cfg cycle after it sees both,
+the slave raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read
+is accepted by raising ``s_axi_arready`` in the same way, but only while neither
+``s_axi_awvalid`` nor ``s_axi_wvalid`` is high, so a pending write half holds off every
+read. A new transaction is accepted only after the previous response handshake has
+completed.
 
 All registers except ID live in the clk_core domain. A write or read of such a
 register is carried to clk_core by a toggle handshake. The write response is sent after
@@ -990,14 +1009,33 @@ fields read as 0 and are ignored on writes, except in ACC_HI, which is sign-exte
 Register writes
 ~~~~~~~~~~~~~~~
 
-A write accepted at the clk_cfg edge at time *t* takes effect in the core register at
-the clk_core edge at *t* + 2 clk_core periods, which is the next clk_cfg edge. The cycle
-that this edge begins is the effect cycle *E* of the write. Signals that the top drives
-to the lanes from a register follow one cycle later. Corrections written in cycle *E*
-are at the lane pins from cycle *E*\ +1, and a COMMAND written with effect in cycle *E*
-gives its pulse at the lane pins in cycle *E*\ +1. A ``ctl_load`` at the lane pins in
-cycle *c* carries the correction registers as they stand in cycle *c*\ -1. A read of a
-core register returns its value in the cycle *E* defined in the same way for the read.
+Let *t* be the clk_cfg edge at which the address handshake completes, and count time
+from it in clk_core periods. A write to a core register takes effect at the clk_core
+edge *t*\ +2, which is the next clk_cfg edge, and ``s_axi_bvalid`` rises at the
+clk_cfg edge *t*\ +4. The cycle that begins at *t*\ +2 is the effect cycle *E* of the
+write. A read of a core register returns the value held in cycle *E*, and
+``s_axi_rvalid`` rises at *t*\ +4. Other accesses take different times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Response
+   * - ID access, misaligned address, ``s_axi_wstrb`` other than 4'b1111, or a
+       write that the slave accepts while it sees the core in reset
+     - One clk_cfg cycle after the handshake
+   * - ACC read
+     - About four clk_core cycles later than a register read
+   * - SNAPSHOT read
+     - About four clk_cfg cycles later than a register read, because it is served
+       through clk_core from the single-port SRAMs
+
+Signals that the top drives to the lanes from a register follow one cycle later.
+Corrections written in cycle *E* are at the lane pins from cycle *E*\ +1, and a COMMAND
+written with effect in cycle *E* gives its pulse at the lane pins in cycle *E*\ +1. A
+``ctl_load`` at the lane pins in cycle *c* carries the correction registers as they
+stand in cycle *c*\ -1.
 
 Register map
 ~~~~~~~~~~~~
@@ -1135,7 +1173,7 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - AXI write and read both valid in the same cycle
+   * - AXI read while ``s_axi_awvalid`` or ``s_axi_wvalid`` is high
      - The write goes first. The read is accepted after the write response handshake.
    * - SNAPSHOT read while armed or capturing
      - SLVERR with data 0. The capture is not disturbed.
@@ -1143,8 +1181,8 @@ Requests that meet
      - Ignored. The capture completes and the state becomes done.
    * - COMMAND.arm while armed, COMMAND.trigger while not armed
      - No effect.
-   * - Firmware write of a correction register and the estimator's update in the same
-       cycle
+   * - Firmware write of a correction register with effect in the estimator's update
+       cycle (*b*\ +63)
      - The firmware value is stored in the register it writes. The estimator's values
        are stored in the other correction registers.
    * - ACC read while the estimator holds ``acc_sel`` (cycles *b*\ +1 to *b*\ +64)
@@ -1205,11 +1243,13 @@ A reset of one domain alone
        reset. The core registers, the sample path, the estimator and the snapshot are
        not touched.
 
-The request and acknowledge toggles between clk_cfg and clk_core are not cleared by a
-reset. Each side exports its synchronised in-reset state to the other through a
-two-stage synchroniser, and while either side is seen in reset the receiver copies the
-incoming toggle into its history bit. A reset of one side therefore neither replays a
-command nor applies a stale value. A write that the slave accepted within a few
+Each side exports its synchronised in-reset state to the other through a two-stage
+synchroniser (``u_axi/u_core_state`` and ``u_registers/u_cfg_state``). The request
+toggle on the clk_cfg side takes its reset two clk_cfg cycles late, after the core
+already sees that side in reset. While either side is in reset, the core's history and
+acknowledge bits copy the request toggle, and its response is forced to SLVERR with
+data 0. A reset of one side therefore neither replays a command nor applies a stale
+value. A write that the slave accepted within a few
 cycles before a rst_cfg_n takes effect in the core once or not at all. A transaction
 that is in flight when the core domain enters reset, or that is accepted before the
 slave sees the core in reset (at most 7 clk_core cycles after rst_core_n falls),
@@ -1238,8 +1278,9 @@ First access after a reset
        core out of reset, and is then served with the reset values. An ID access is
        served at once.
    * - rst_cfg_n
-     - The access waits with ready low until the synchroniser releases the slave, and
-       is then served normally with the core registers unchanged.
+     - The access waits with ready low until the synchroniser releases the slave and for
+       two clk_cfg cycles after that, and is then served normally with the core
+       registers unchanged.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1280,13 +1321,13 @@ conservative.
      - Cycles
    * - Reset synchroniser, two stages
      - 2
-   * - Slave and toggle registers take the reset, ready and valid outputs go low
-     - 1
-   * - In-reset register
+   * - Slave registers take the reset, ready and valid outputs go low
      - 1
    * - The core sees the cfg side in reset: two clk_core synchroniser stages and the
        history register, rounded up
      - 2
+   * - Request toggle takes the reset
+     - 1
    * - Spare
      - 2
    * - **Minimum length**
@@ -1329,9 +1370,9 @@ ends on the first stage of a synchroniser.
      - Domain
    * - 10\ *K* to 10\ *K*\ +9
      - Lane *K*. Lane chain 0 is on clk_subK and lane chains 1 to 9 on clk_core.
-   * - 40 to 47
-     - Top, clk_core
-   * - 48 and 49
+   * - 40 to 53
+     - Top, clk_core (about 7,500 flops)
+   * - 54
      - Top, clk_cfg
 
 In the shift mode ``scan_in`` and ``scan_out`` are timed against the clock of their

@@ -28,7 +28,7 @@ A lane subtracts the offset, applies the gain with a 13 x 16 multiply and sends 
 gain-corrected samples to the top. The top returns the samples of the other three
 lanes in relative order, and the lane builds a window of three words of the stream
 around its own two samples. The derivative filter is an antisymmetric FIR of TAPS taps
-(9 as built, 5 to 13 accepted) with fixed coefficients, built from shift-and-add terms,
+(5 as built, 5 to 13 accepted) with fixed coefficients, built from shift-and-add terms,
 carry-save rows and a parallel-prefix adder (Computer Arithmetic, chapter 2). Its half
 span of at most six samples never reaches beyond the previous and next word, so the
 window always covers three words and the throughput does not depend on TAPS. The skew
@@ -43,7 +43,8 @@ added by a parallel-prefix adder in the second.
 The lane also returns *y* to the top. The top assembles the 128-bit corrected vector
 for the snapshot and sends each lane the corrected samples of its two stream
 neighbours. The accumulators then sum, over an estimation burst, the mean, the power
-and the correlation of *y* with each neighbour. Both sides of every correlation are
+and the correlation of *y* with each neighbour. The sums are held in carry-save form
+and resolved on the ``acc_data`` read path. Both sides of every correlation are
 skew-corrected, so the loop balances only when all lanes have equal residual timing.
 
 Estimator loop
@@ -57,20 +58,23 @@ minus the right correlation, and the skew steps have their mean removed because 
 common delay cannot be observed. The new values reach all lanes with one ``ctl_load``
 pulse, so every lane changes its corrections on the same cycle.
 
-While a lane is disabled, its own corrections and the skew of its two stream
-neighbours are frozen, because their correlations involve its zeroed samples. Firmware
+While a lane is disabled, its own corrections and the gain and skew of its two stream
+neighbours are frozen, because their power and correlations involve its zeroed
+samples. Firmware
 can stop the loop, read every correction and write its own. A decision is skipped when
 the alignment was lost or a gap or error occurred during its burst, so a disturbed
 stream never steps the corrections.
 
-``model/loop_study.py`` runs the bit-accurate lane path and the decision rule on a
-band-limited signal sampled with time skews, at TAPS 9, bursts of 2\ :sup:`12` cycles
-and the reset step sizes. From raw skews of (+2, -2, +2, -2) ps and of (0, 4, 0, 0) ps
-the spread of the residual timing falls below 0.5 ps within about ten bursts. The loop
-then cycles around the balance point by one step, which is 64 LSB of skew or 0.22 ps
-per lane for a full set of four lanes. With one lane disabled the study shows the
-frozen corrections. The study prints its figures when it is run, and those figures are
-the reference for this paragraph.
+``model/loop_study.py --taps 5`` runs the bit-accurate lane path and the decision rule
+on a band-limited signal sampled with time skews, at TAPS 5 as built, bursts of
+2\ :sup:`12` cycles and the reset step sizes. From raw skews of (+2, -2, +2, -2) ps
+and of (0, 4, 0, 0) ps the spread of the residual timing falls below 0.5 ps at the
+eighth and the ninth burst. The loop then cycles around the balance point by one step,
+which is 64 LSB of skew or 0.22 ps per lane for a full set of four lanes. With lane 2
+disabled the study shows the offsets of lanes 0, 1 and 3 still tracking, and the gain
+of lanes 1 and 3 and the skew of every lane frozen, because lane 0 is then the only
+lane with both stream neighbours enabled. The study prints its figures when it is run,
+and those figures are the reference for this paragraph.
 
 Decimator
 ---------
@@ -83,6 +87,8 @@ constants, and each product is built from shift-and-add terms in carry-save form
 I and Q streams use the same taps. The output register is on the ungated
 ``clk_core``, so it holds zero while the decimator gate is closed, and ``out_valid``
 is derived from the good-word flags of the twelve words that an output depends on.
+From ``bb_data`` to ``out_data`` the top takes 16 cycles, two of them a fixed padding
+stage.
 
 Snapshot
 --------
@@ -95,6 +101,8 @@ west block. Firmware reads the 1,024 x 128 bits as 4,096 words once the capture 
 ended, and a read during a capture gets SLVERR, so the single port of each SRAM never
 sees a read and a write together. The SRAMs and the snapshot control are clocked from
 the snapshot gate, which is open during a capture and while a snapshot read is served.
+Firmware reads of the snapshot therefore pass through ``clk_core`` and take about four
+``clk_cfg`` cycles longer than register reads.
 
 Clocks and modes
 ----------------
@@ -121,10 +129,18 @@ Clocks and modes
 
 In the lane the clocks are ``clk_sub`` and ``clk_core``, and the SDC clock names equal
 the port names. Paths between ``clk_cfg`` and ``clk_core`` are timed as single-cycle
-paths of one core period. The only asynchronous crossings are the elastic buffer's
-Gray pointer and ``started`` flag, the reset-state handshakes between ``clk_cfg`` and
-``clk_core``, and the reset synchronisers. Each is bounded by a maximum delay of one
+paths of one core period. The asynchronous crossings are listed below. Each is bounded by a maximum delay of one
 core period without clock latency, with its hold check removed.
+
+- The elastic buffer's Gray write pointer and ``started`` flag, through a two-stage
+  synchroniser.
+- The elastic buffer's storage words. They are read straight into ``clk_core`` flops
+  and used only where the synchronised pointer shows them written, so they are a
+  crossing of their own.
+- The in-reset states between ``clk_cfg`` and ``clk_core`` (``u_axi/u_core_state`` and
+  ``u_registers/u_cfg_state``).
+- The reset synchronisers (``u_core_reset/u_sync``, ``u_axi/u_reset`` and the lane's
+  ``u_sub_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +162,22 @@ Clock gates and the trunk
    :header-rows: 1
 
    * - Gate
-     - Level
+     - Instance
      - Off when
    * - datapath
-     - each lane
+     - ``u_datapath_gate`` in each lane
      - lane disabled
    * - accumulator
-     - each lane
+     - ``u_accumulator_gate`` in each lane
      - between estimation bursts
    * - estimator
-     - top
+     - ``u_estimator_gate``
      - loop stopped, or between decisions
    * - decimator
-     - top
+     - ``u_decimator_gate``
      - output disabled
    * - snapshot
-     - top
+     - ``u_snapshot_gate``
      - no capture or snapshot read under way
 
 Every gate is an ASAP7 ICG cell behind the ``ddc_clock_gate`` wrapper, whose test
@@ -169,9 +185,10 @@ enable is ``test_mode``. The enable of every gate is registered by a flop placed
 the gate but clocked from an ungated branch balanced to the leaf level. The long enable
 paths from across the block therefore end at a flop on the leaf clock, and only the
 short local path meets the early clock at the gate. The estimator's burst decision
-reaches the four accumulator gates through the same number of registers (the decision
-register, a register below each lane, the lane's input register and the gate's enable
-flop), so the gates open on one cycle, three cycles after the decision.
+reaches the four accumulator gates through the same number of registers. A decision in
+cycle *x* puts ``ctl_acc_run`` at all four lane pins in cycle *x*\ +2, and the first
+gated accumulator edge ends cycle *x*\ +4, so the gates open on one cycle, four cycles
+after the decision.
 
 ``clk_core`` is distributed by a trunk that is designed and placed by script. It drops
 from the pin at the middle of the north edge on M7 to a root buffer in the south band,
@@ -186,7 +203,7 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released through
 a two-stage synchroniser (``ddc_reset_sync``). Its two flops are the only flops with an
 asynchronous reset, and every other flop resets synchronously, because the ASAP7 scan
-flops have no asynchronous reset. The core reset is synchronised once in the top and
+flops have no asynchronous reset. The core reset is synchronised once in the top (``u_core_reset``) and
 sent to the lanes as ``ctl_rst`` through registers, and the top's own logic takes its
 reset through a chain of equal length, so both levels leave reset on the same cycle.
 While a domain is in reset every gate in it is open, so the flops behind the gate see
@@ -195,8 +212,10 @@ clock edges and take the reset. Gates that are off at rest close after the reset
 Commands and register accesses cross between ``clk_cfg`` and ``clk_core`` by toggle
 handshakes. Each side exports its synchronised in-reset state to the other, and while
 either side is seen in reset the receiver copies the incoming toggle into its history
-bit. The toggles themselves are not reset. A reset of one side therefore neither
-replays a command nor applies a stale one. The AXI slave holds its ready outputs low for
+bit. The toggles are reset as well. The request toggle on the ``clk_cfg`` side takes
+its reset two ``clk_cfg`` cycles late, after the core already sees that side in reset,
+and while either side is in reset the core's response is forced to SLVERR with data 0.
+A reset of one side therefore neither replays a command nor applies a stale one. The AXI slave holds its ready outputs low for
 registers in a domain that is in reset. The minimum reset lengths and the effect of each
 reset alone are given in the Interface chapter.
 
@@ -205,10 +224,11 @@ Scan
 
 Scan flops replace the plain flops in the layout flow, and the chains are stitched by
 placement. Each chain holds one clock domain and at most 600 flops. A lane has ten
-chains, chain 0 on ``clk_sub`` and chains 1 to 9 on ``clk_core``, which pass to top
-ports 10\ *K* to 10\ *K*\ +9. The top adds chains 40 to 47 on ``clk_core`` and 48 and 49
-on ``clk_cfg``. The ASAP7 scan flop has only an inverted output, so the data in a
-chain may be inverted from one flop to the next. No chain ends on the first stage of a
+chains, chain 0 on ``clk_sub`` (439 flops) and chains 1 to 9 on ``clk_core`` (about 346
+flops each), which pass to top ports 10\ *K* to 10\ *K*\ +9. The top adds chains 40 to
+53 on ``clk_core`` (about 7,500 flops in all) and chain 54 on ``clk_cfg``, so the top
+has 55 chains. The ASAP7 scan flop has only an inverted output, so the data in a chain
+is inverted from one flop to the next. No chain ends on the first stage of a
 synchroniser.
 
 Levels and ports
@@ -241,9 +261,9 @@ Floorplan
 ---------
 
 The block is a 6:1 strip between the sub-converter back ends on the north and the
-JESD204C transmitter on the south. Its height is set by the 84 um SRAM, which is kept
-upright (R0 or MY) because its pins and supply stripes are on M4 along one long edge.
-The first outline is 540 x 90 um.
+JESD204C transmitter on the south. Its length is set by the west block and the four
+lanes in a row, and its height by the lane row with its bands. The outline is
+639.41 x 106.65 um, derived below.
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +276,23 @@ The first outline is 540 x 90 um.
      - 2 um along the north edge
      - input and clock port buffers
    * - west block
-     - x = 0 to 110 um, full height
+     - x = 0 to 135 um, full height
      - AXI slave and register file beside their west pins, four SRAMs in two facing
        pairs, snapshot control in the pairs' channels
    * - lanes 0 to 3
-     - west to east from x = 110 um, 104 x 67 um each, 4 um channels
-     - one ``ddc_lane`` each
+     - west to east from x = 135 um, 122.58 x 78.57 um each, 4 um channels
+     - one ``ddc_lane`` each, lower edge at y = 24 um
    * - south band
-     - under the lanes, about 20 um
+     - under the lanes, 24 um
      - clock trunk and root buffer, exchange registers below each lane, alignment,
        estimator, decimator, output register
 
-The SRAMs of a pair face each other with their pin edges across a channel that holds
-their address, data and control logic. The left SRAM of a pair is placed MY and the
-right one R0. The pairs sit side by side in the west block, with the AXI slave and the
-register file between the west edge and the first pair.
+The SRAMs (16.72 x 84 um) are kept upright (R0 or MY) because their pins and supply
+stripes are on M4 along one long edge. The SRAMs of a pair face each other with their
+pin edges across a 12 um channel that holds their address, data and control logic.
+The left SRAM of a pair is placed MY and the right one R0. The pairs sit side by side
+on the lower core edge, behind a 10 um strip for the AXI slave along the west edge.
+The lanes and SRAMs are fixed with a 1 um halo.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -307,50 +329,75 @@ typical timing and power view.
 Derivation of sizes and margins
 -------------------------------
 
-The figures below are the plan's estimates. The first synthesis of each level replaces
-the cell counts and areas, and the floorplan is derived again from them.
+The specification's size estimate is 26,000 cells per lane and 20,000 at the top. The
+sizes below are derived from the first synthesis of each level (ORFS, ASAP7) instead.
 
-Cell area and outline
-~~~~~~~~~~~~~~~~~~~~~
+Lane
+~~~~
 
-A cell is taken as 0.12 um2 on average, and 20% is added for growth through scan (a
-scan flop is 25% larger), the clock tree and timing repair.
+The first flat lane synthesis gave 34,371 cells at TAPS 9 and 32,258 cells at TAPS 5
+(``runs/lane_synthesis_flat.rst``, ``runs/lane_taps5_outline.rst``). The fourteen
+multipliers alone take about 26,000 cells, so no TAPS value reaches the estimate. TAPS 5
+is the value nearest it and is built (``rtl/ddc_config.vh``). Its skew-correction band
+is 0 to 0.275 fs at 5% derivative error, against 0.35, 0.39, 0.415 and 0.43 fs for
+TAPS 7 to 13 (``model/gen_coefficients.py``, ``model/halfband_response.py``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 35 25
 
    * - Item
      - Basis
-     - Area (um2)
-   * - lane cells
-     - 26,000 x 0.12 x 1.2
-     - 3,744
-   * - lane region at 54%
-     - 3,744 / 0.54
-     - 6,933
-   * - top cells
-     - 20,000 x 0.12 x 1.2
-     - 2,880
-   * - SRAMs
-     - 4 x 16.72 x 84
-     - 5,618
-   * - top area at 52%
-     - (2,880 + 5,618) / 0.52
-     - 16,342
-   * - die
-     - 4 x 6,933 + 16,342
-     - 44,074
+     - Value
+   * - cell area at TAPS 5
+     - synthesis
+     - 4,140 um2
+   * - core area
+     - 4,140 x 1.2 / 0.54
+     - 9,200 um2
+   * - core, 104:66 shape
+     - 2,230 sites of 0.054 um by 283 rows of 0.27 um
+     - 120.42 x 76.41 um
+   * - lane outline
+     - core and a 1.08 um margin on each side
+     - 122.58 x 78.57 um
 
-At 6:1 the estimated die would be 86 x 514 um, which is lower than the SRAM and its
-keep-out. The 90 um height therefore wins, and the outline is 540 x 90 um (48,600 um2).
-A lane region of 104 x 66 um gives 6,864 um2, 1% short of the 54% figure, so the lane is
-104 x 67 um (6,968 um2, 53.7%). Its height fits the strip with the 2 um north band and
-the 20 um south band, and four lanes with three 4 um channels end at x = 538 um.
+The factor 1.2 is the growth through scan (a scan flop is 25% larger), the clock tree
+and timing repair. The placement of the lane at this outline is recorded in
+``runs/lane_taps5_outline.rst``.
 
-The top's own area is the die minus the four lane regions, 48,600 - 4 x 6,968 =
-20,728 um2, so the top reaches about 41% utilisation rather than 52%. The spare area is
-in the south band, and the top utilisation is reported with that cause.
+Top
+~~~
+
+The first top synthesis (ORFS, ASAP7) gave about 44,300 cells without the lanes and
+SRAMs, against the 20,000 estimate. Most of them are in the decimator, whose HB1 taps
+have 14 non-zero CSD digits and HB2 taps 29.
+
+The outline follows from the lane outline and the bands
+(``flow/scripts/top_floorplan.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Basis
+     - Value (um)
+   * - width
+     - west block 135 + 4 x 122.58 + 3 channels of 4 + 1 + margin 1.08, on the site
+       grid
+     - 639.41
+   * - core height
+     - south band 24 - 1.08 + lane 78.57 + halo 1 + north band 2, in 387 rows
+     - 104.49
+   * - height
+     - core height + 2 x 1.08
+     - 106.65
+
+The ratio is 6.0:1. The SRAMs (84 um) fit below the core height, so the lane row and
+not the SRAM sets the height. The top's own cells fill less than the 52% utilisation
+target of the area outside the lanes, because the strip is sized by the lanes. The top
+floorplan and placement run (``runs/top_placement.rst``) reports the measured figure.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -380,10 +427,10 @@ Clock budgets
      - 80 ps
      - 30
 
-The trunk carries the clock from the north pin down about 80 um to the root buffer,
-then about 220 um east to the tap of lane 3 and a similar distance west to the snapshot
-gate and the west block. These are the longest clock runs in the block. The
-regional tree of a lane starts at its south-edge pin and covers 104 x 67 um. The 45 ps
+The trunk carries the clock from the north pin down about 80 um to the root buffer in
+the south band, then about 260 um east to the tap of lane 3 and about 250 um west to
+the snapshot gate and the west block. These are the longest clock runs in the block.
+The regional tree of a lane starts at its south-edge pin and covers 122.58 x 78.57 um. The 45 ps
 between the plan and the insertion limit is the margin for the trunk's wire load and
 the corner.
 
@@ -395,14 +442,10 @@ below the sending lane (stage 6) and a top register below the receiving lane (st
 7), and is taken into the receiving lane's window register (stage 8). It reaches every
 lane three cycles after leaving its own, which meets the three-cycle requirement.
 
-The lanes start at x = 110, 218, 326 and 434 um. The register stages of a pair of
-lanes are placed at the ends of their regions that face each other, so the longest
-normal hop, from lane 3 to lane 0, runs from x = 434 to x = 214 um (220 um). The
-wrapped next-word sample skips the register below the sending lane and runs from the
-sending lane's pins at the middle of its south edge to the register below the receiving
-lane. The longest such hop, from lane 0 (pins at x = 162 um) to lane 3 (register at
-x = 434 um), is 272 um. Every hop therefore stays below 300 um, the length that the
-plan allows a top hop within one period. The placement runs of the top check it.
+The lanes start at x = 135, 261.58, 388.16 and 514.74 um. In the placed top the
+longest exchange hop, from lane 0 to lane 3, is about 324 um, and the path from the
+register file in the west block to lane 3 is about 400 um. Both exceed the 300 um that
+the plan allowed a top hop within one period. This is a known risk for the flow. The top placement run (``runs/top_placement.rst``) and the later stages check it.
 
 Port budgets of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,15 +467,15 @@ The lane is timed on its own with budgets at its pins, taken against its mean
    * - ``clk_core`` outputs (``xo_data``, ``yo_data``, ``bb_data``, ``acc_data``,
        ``sts_*``)
      - output delay 45% (400 ps), minimum 0
-     - The wrapped exchange hop of up to 272 um starts at these pins and ends at a top
-       register, with the skew against the lane.
+     - The wrapped exchange hop starts at these pins and ends at a top register, with
+       the skew against the lane.
    * - ``sub_data``, ``sub_valid``
      - input delay 40 to 375 ps against the lane's ``clk_sub`` pin
      - The block-level window of 60 to 355 ps, widened by 20 ps each way for the
        different port buffers of data and clock in the north band.
 
 Both kinds of lane port path are single paths from a flop to a pin or from a pin to a
-flop. They cross at most the 104 um width of the lane and keep 464 ps (outputs) and
+flop. They cross at most the 122.58 um width of the lane and keep 464 ps (outputs) and
 509 ps (inputs) of the period after the 25 ps uncertainty. The top's paths need most
 of the period for wire. Hold across the boundary is repaired at the top, and the lane
 is hold-clean with a zero outside delay.

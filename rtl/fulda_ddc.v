@@ -40,7 +40,7 @@ module fulda_ddc (
     input  wire        s_axi_rready,
     input  wire        scan_en,
     input  wire        test_mode,
-    // chains 40 to 49 of the top are stitched in the layout flow
+    // chains 40 to 54 of the top are stitched in the layout flow
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [54:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
