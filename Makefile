@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+THREADS ?= 4
+RTL := $(sort $(wildcard rtl/*.v))
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MEMORY_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+
+.PHONY: all lint bench model-test acc-gate synth floorplan place early floorplan-check ci signoff views clean
+all: place
+
+include flow/flow.mk
+
+# rtl
+# The kit's cell models are read for their ports alone, so their own warnings are switched off.
+LINT := verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -Irtl build/lint/kit.vlt
+
+build/lint/kit.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' "$(FLOW_HOME)" > $@
+
+lint: build/lint/kit.vlt
+	$(LINT) --top-module ddc_lane $(RTL) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	$(LINT) --top-module fulda_ddc $(RTL) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MEMORY_MODEL)
+
+bench:
+	tests/run_bench.sh --all
+
+model-test:
+	python3 model/test_model.py
+	python3 model/halfband_response.py
+
+acc-gate:
+	tests/run_bench.sh --acc-gate --build build/acc_gate
+
+# physical flow
+synth: lane-synth top-synth
+floorplan: lane-floorplan top-floorplan
+place: lane-place top-place
+views: lane-views top-views
+
+# sign-off
+early: lane-place top-synth
+	signoff run signoff/ddc_lane.toml --early build/ddc_lane/3_place.odb -j $(THREADS)
+	signoff run signoff/fulda_ddc.toml --early build/fulda_ddc/synth.v -j $(THREADS)
+
+floorplan-check: lane-place top-place
+	LEVEL=ddc_lane DATABASE=build/ddc_lane/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=fulda_ddc DATABASE=build/fulda_ddc/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Both levels sign off from their routed databases, which the flow writes as final.odb and final.gds.
+signoff: build/ddc_lane/final.odb build/fulda_ddc/final.odb
+	signoff run signoff/ddc_lane.toml -j $(THREADS)
+	signoff run signoff/fulda_ddc.toml -j $(THREADS)
+	LEVEL=ddc_lane DATABASE=build/ddc_lane/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=fulda_ddc DATABASE=build/fulda_ddc/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# continuous integration
+# Each step runs in a make of its own and leaves its verdict in build/ci/STEP.result, so one failure leaves the
+# others to run and be counted. The bench steps run beside the flow, whose steps keep their order.
+CI_STEPS := lint model-test acc-gate function-ddc_lane function-fulda_ddc lane-place floorplan-ddc_lane early-ddc_lane \
+	lane-views top-synth early-fulda_ddc
+CI_CHECKS := lock,design,bench
+CI_JOBS ?= 3
+
+ci:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS:%=build/ci/%.result)
+	@passed=$$(grep -l PASS build/ci/*.result | wc -l); \
+	failed=$$(grep -l FAIL build/ci/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed" > build/ci/summary; \
+	cat build/ci/summary; \
+	test $$failed -eq 0
+
+build/ci/%.result:
+	@start=$$SECONDS; \
+	if $(MAKE) --no-print-directory ci-$* > build/ci/$*.log 2>&1; then \
+		echo PASS > $@; \
+		echo "PASS $* ($$((SECONDS - start)) s)"; \
+	else \
+		echo FAIL > $@; \
+		echo "FAIL $* ($$((SECONDS - start)) s), log in build/ci/$*.log"; \
+		tail -n 20 build/ci/$*.log | sed 's/^/    /'; \
+	fi
+
+build/ci/floorplan-ddc_lane.result build/ci/early-ddc_lane.result build/ci/lane-views.result: | build/ci/lane-place.result
+build/ci/top-synth.result: | build/ci/lane-views.result
+build/ci/early-fulda_ddc.result: | build/ci/top-synth.result
+
+ci-lint: lint
+ci-model-test: model-test
+ci-acc-gate: acc-gate
+ci-lane-place: lane-place
+ci-lane-views: lane-views
+ci-top-synth: top-synth
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/ci/signoff/$* -j $(THREADS)
+
+ci-floorplan-ddc_lane:
+	LEVEL=ddc_lane DATABASE=build/ddc_lane/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-early-ddc_lane:
+	signoff run signoff/ddc_lane.toml --early build/ddc_lane/3_place.odb --out build/ci/signoff/ddc_lane.early -j $(THREADS)
+
+ci-early-fulda_ddc:
+	signoff run signoff/fulda_ddc.toml --early build/fulda_ddc/synth.v --out build/ci/signoff/fulda_ddc.early -j $(THREADS)
+
+clean:
+	rm -rf build/ddc_lane build/fulda_ddc build/signoff build/ci build/lint build/acc_gate
