@@ -25,10 +25,14 @@ gds = "build/ddc_lane/final.gds"
 lib = { slow = "build/ddc_lane/views/ddc_lane_slow.lib", typical = "build/ddc_lane/views/ddc_lane_typical.lib", fast = "build/ddc_lane/views/ddc_lane_fast.lib" }
 
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]

@@ -26,6 +26,11 @@ optimize_mirroring
 check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# supplies of the cells that repair added
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $build/3_place.odb
 
 set stage 3_place
