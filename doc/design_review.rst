@@ -118,3 +118,74 @@ are the functions of ``model/test_model.py``.
 The requirement that all four accumulator gates open on one cycle is covered by
 ``tests/acc_gate_tb.v`` (``tests/run_bench.sh --acc-gate``), which prints the first
 gated clock edge of every lane in each burst and fails when they differ.
+
+Review of the changes after the first synthesis
+-----------------------------------------------
+
+The first synthesis changed the filter length, the outlines, the scan chain count and
+several cycle rules. These changes were reviewed in the same way, against the
+requirements and the specification alone. The findings stand below with their state.
+Rows marked open are not fixed in this revision and are listed as known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The wrapped relative slot (the next-cycle slot 0 of lane 0, seen by lane 3) has
+       one top register, below the receiving lane, fed straight from lane 0's pins.
+       Its wire runs up to about 500 um inside the 400 ps left after the lane's output
+       budget, and a buffered wire at 0.735 ps/um misses that by about 80 ps.
+     - high
+     - Open. Proposed: register the wrapped slot below the sending lane as well and
+       build the window one stage later, which still meets the three-cycle reach.
+       The top placement run is read for these paths first.
+     - Top placement and clock-tree runs (``runs/top_placement.rst``).
+   * - C2
+     - The derivative output saturates at 16 bits with the scale of x, so a
+       full-scale tone above about 0.16 of the sample rate clips d. At 0.25 of the
+       sample rate the fundamental of d is 25% low, against the 5% band rule.
+     - high
+     - Open. Proposed: keep d at 18 bits (a 16 x 18 skew multiply), or scale the
+       coefficients by one quarter and shift by 13 in the skew product. Until then
+       the band table holds for inputs below -4.4 dBFS at the band edge.
+     - Model test to be added with the fix (a full-scale tone at 0.25 of the sample
+       rate against the unsaturated derivative).
+   * - C3
+     - TAPS 5 saves 2,113 cells (6%) and narrows the 5% skew band from 0.39 to 0.275
+       of the sample rate. No tap count reaches the 26,000-cell estimate.
+     - medium
+     - Kept. The tap count is set by the size rule, the nearest value to the
+       estimate, and the band loss is stated in the specification and the
+       integration notes.
+     - ``runs/lane_taps5_outline.rst``, ``model/halfband_response.py``.
+   * - C4
+     - For a disable shorter than 25 cycles the written rule closes the datapath gate
+       at c+26 while on words are still in the pipeline.
+     - medium
+     - The RTL keeps the gate open while any enabled word is in flight (the gate
+       enable is the enable, a change, or a running flush count), so only the
+       wording was wrong. The interface now states that the gate closes at c+26 only
+       when the lane stays disabled.
+     - ``+test=disable``; a 10-cycle disable is to be added to it.
+   * - C5
+     - A lane enabled in the middle of a burst halves its power sum and its
+       neighbours' correlations with it, so the estimator steps gain by 4 LSB and skew
+       by up to 96 LSB (0.33 ps) on a partial burst.
+     - low
+     - Open. Proposed: sample the enabled set when the burst starts and skip a
+       decision when CTRL.lane_enable changed during the burst or decision.
+     - Bench run to be added with the fix.
+   * - C6
+     - At 44,300 top cells the top's own area is about 34% used, against the 52%
+       target. Reaching 52% would shorten the strip to about 573 um (5.4:1), against
+       the 6:1 outline.
+     - low
+     - Kept. The 6:1 outline wins, and the top utilisation is reported with this
+       cause, as the plan foresaw.
+     - ``runs/top_placement.rst``, ``scripts/check_floorplan.tcl``.

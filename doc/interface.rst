@@ -744,8 +744,10 @@ off, and the ports carry zero in these cycles:
      - 20
      - *c*\ +21 to *e*\ +20
 
-The datapath gate closes in cycle *c*\ +26, after the last on word has left the
-pipeline, and opens again in cycle *e*\ +2. Note that the derivative window
+When the lane stays disabled until at least *c*\ +25, the datapath gate closes in
+cycle *c*\ +26, after the last on word has left the pipeline, and opens again in cycle
+*e*\ +2. A shorter disable never closes the gate, because the gate stays open while a
+change of ``ctl_enable`` is less than 24 cycles old. Note that the derivative window
 of an on word can hold an off word of its own lane, so the lane's *y* and the *y* of
 its stream neighbours differ from the undisturbed values for one word on each side of
 the off words. The accumulators of a disabled lane are not used by the estimator.
