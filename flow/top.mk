@@ -1,0 +1,82 @@
+TOP = build/fulda_ddc
+TOP_SDC = constraints/fulda_ddc.func.sdc
+TOP_LANE_VIEWS ?= build/ddc_lane/views
+TOP_RTL = $(sort $(wildcard rtl/*.v rtl/*.vh))
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/fulda_ddc/config.mk WORK_HOME=$(TOP)/orfs \
+	NUM_CORES=$(FLOW_THREADS) TOP_SDC=$(abspath $(TOP_SDC)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TOP_YOSYS = $(TOP)/orfs/results/asap7/fulda_ddc/base/1_2_yosys.v
+TOP_COMMON = flow/scripts/common.tcl flow/scripts/read_design.tcl flow/scripts/top_libs.tcl \
+	$(TOP)/platform.tcl $(TOP_SDC) $(wildcard constraints/fulda_ddc.interfaces.sdc)
+
+# The lane views are hashed with each stage's inputs but are no prerequisite,
+# so a top target never starts the lane's own stages.
+TOP_VIEWS = $(TOP_LANE_VIEWS)/ddc_lane.lef $(TOP_LANE_VIEWS)/ddc_lane_slow.lib $(TOP_LANE_VIEWS)/ddc_lane_fast.lib
+
+$(TOP)/%: export FLOW_DESIGN = fulda_ddc
+$(TOP)/%: export FLOW_DIR = $(TOP)
+$(TOP)/%: export FLOW_SDC = $(TOP_SDC)
+$(TOP)/%: export FLOW_PLATFORM = $(TOP)/platform.tcl
+$(TOP)/%: export FLOW_TOP_LAYER = M7
+$(TOP)/%: export FLOW_THREADS := $(FLOW_THREADS)
+$(TOP)/%: export FLOW_DONT_USE := $(FLOW_DONT_USE)
+$(TOP)/%: export LANE_VIEWS = $(TOP_LANE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-pdn top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb $(TOP)/reports/1_floorplan.png
+top-pdn: $(TOP)/2_pdn.odb
+top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
+
+# cell lists and platform scripts, as ORFS resolves them
+$(TOP)/platform.tcl: flow/fulda_ddc/config.mk flow/top.mk flow/flow.mk
+	mkdir -p $(@D)
+	$(TOP_ORFS) -s print-PLATFORM_DIR print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+		print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+		print-PLATFORM_TCL print-SET_RC_TCL print-MAKE_TRACKS print-TAPCELL_TCL \
+		print-TAP_CELL_NAME print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y print-PLACE_SITE \
+		print-TIELO_CELL_AND_PORT print-TIEHI_CELL_AND_PORT print-KLAYOUT_TECH_FILE \
+		| sed -E 's/^([A-Z_0-9]+): *(.*[^ ])? *$$/set ::env(\1) {\2}/' > $@.new
+	mv $@.new $@
+
+# synthesis, with the lane as a black box from its Liberty view
+$(TOP)/stamps/synth: flow-force
+	$(call content_stamp,$(TOP_RTL) flow/fulda_ddc/config.mk $(TOP_SDC) $(TOP_LANE_VIEWS)/ddc_lane_slow.lib,$(FLOW_DONT_USE))
+
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	rm -rf $(TOP)/orfs
+	$(TOP_ORFS) $(TOP_YOSYS)
+	cp $(TOP_YOSYS) $@
+	cp $(TOP)/orfs/reports/asap7/fulda_ddc/base/synth_stat.txt $(TOP)/synth_stat.txt
+
+# floorplan: outline, lanes and memories, pins, scan flops, taps and the trunk corridors
+$(TOP)/stamps/floorplan: flow-force $(TOP)/synth.v $(TOP_COMMON)
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_floorplan.tcl flow/scripts/top_macros.tcl \
+		flow/scripts/top_pins.tcl flow/scripts/top_trunk.tcl flow/scripts/top_scan_swap.tcl flow/scripts/taps.tcl \
+		flow/scripts/report.tcl flow/scripts/top_report.tcl)
+
+$(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
+	mkdir -p $(TOP)/logs
+	$(OPENROAD) -log $(TOP)/logs/1_floorplan.log flow/scripts/top_floorplan.tcl
+
+$(TOP)/reports/1_floorplan.png: $(TOP)/1_floorplan.odb flow/scripts/top_picture.tcl
+	FLOW_STAGE=1_floorplan $(OPENROAD_GUI) -log $(TOP)/logs/1_floorplan_picture.log flow/scripts/top_picture.tcl
+
+# power grid with the memory and lane grids
+$(TOP)/stamps/pdn: flow-force $(TOP)/1_floorplan.odb $(TOP_COMMON)
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_pdn.tcl)
+
+$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
+	$(OPENROAD) -log $(TOP)/logs/2_pdn.log flow/scripts/top_pdn.tcl
+
+# placement and timing repair
+$(TOP)/stamps/place: flow-force $(TOP)/2_pdn.odb $(TOP_COMMON)
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/report.tcl \
+		flow/scripts/top_report.tcl)
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(OPENROAD) -log $(TOP)/logs/3_place.log flow/scripts/top_place.tcl
+
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/scripts/top_picture.tcl
+	FLOW_STAGE=3_place $(OPENROAD_GUI) -log $(TOP)/logs/3_place_picture.log flow/scripts/top_picture.tcl
