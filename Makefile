@@ -4,7 +4,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-.PHONY: all lint bench model-test acc-gate synth floorplan place early floorplan-check ci signoff views clean
+.PHONY: readme-picture all lint bench model-test acc-gate synth floorplan place early floorplan-check ci signoff views clean
 all: place
 
 include flow/flow.mk
@@ -36,6 +36,11 @@ synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 place: lane-place top-place
 views: lane-views top-views
+
+# the README's picture, at 0.4 um a pixel
+readme-picture: top-place
+	FLOW_DIR=build/fulda_ddc FLOW_STAGE=3_place PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/images/fulda_ddc_placed.png \
+		$(OPENROAD_GUI) -log build/fulda_ddc/logs/readme_picture.log flow/scripts/top_picture.tcl
 
 # sign-off
 early: lane-place top-synth

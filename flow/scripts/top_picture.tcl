@@ -25,6 +25,12 @@ foreach kind {Signal Clock Power Ground} {
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [$block getDieArea]
-file mkdir $build/reports
+set resolution 0.2
+set picture $build/reports/$stage.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+    set picture $::env(PICTURE_FILE)
+}
+file mkdir [file dirname $picture]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-    -resolution 0.2 $build/reports/$stage.png
+    -resolution $resolution $picture

@@ -1,0 +1,121 @@
+Runs
+====
+
+Every run of the physical flow that decided something, newest last for each level.
+Setup is at SS with 5% derates and 25 ps uncertainty, hold at FF with ideal clocks.
+Overflow and DRC counts come with global and detailed routing, which no run has
+reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane-1, modules kept, TAPS 9
+     - ddc_lane
+     - placement
+     - +83.5
+     - 0
+     - -0.4
+     - n/a
+     - n/a
+     - 6,439
+     - ``lane_synthesis_flat.rst``
+   * - lane-2, flat, TAPS 9
+     - ddc_lane
+     - placement
+     - +2.8
+     - 0
+     - -0.4
+     - n/a
+     - n/a
+     - 4,624
+     - ``lane_scan_enable_repair.rst``
+   * - lane-3, flat, scan_en repaired, TAPS 9
+     - ddc_lane
+     - placement
+     - +2.3
+     - 0
+     - -0.4
+     - n/a
+     - n/a
+     - 4,708
+     - ``lane_scan_enable_repair.rst``
+   * - lane-4, TAPS 5, TAPS 9 outline
+     - ddc_lane
+     - placement
+     - -5.1
+     - -15.1
+     - -0.4
+     - n/a
+     - n/a
+     - 4,452
+     - ``lane_taps5_outline.rst``
+   * - lane-5, TAPS 5, 122.58 x 78.57 um
+     - ddc_lane
+     - placement
+     - -1.8
+     - -7.3
+     - -0.4
+     - n/a
+     - n/a
+     - 4,453
+     - ``lane_taps5_outline.rst``
+   * - top-1, modules kept
+     - fulda_ddc
+     - power grid (failed)
+     - -96 (floorplan)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_placement.rst``
+   * - top-2, flat, chains in x-stripes
+     - fulda_ddc
+     - placement
+     - -624
+     - -37,693
+     - -8.5
+     - n/a
+     - n/a
+     - 7,450
+     - ``top_placement.rst``
+   * - top-3, chains return west
+     - fulda_ddc
+     - placement
+     - -124.2
+     - -273.6
+     - -8.3
+     - n/a
+     - n/a
+     - 7,331
+     - ``top_placement.rst``
+   * - top-4, 55 chains
+     - fulda_ddc
+     - placement
+     - -118.1
+     - -368.8
+     - -7.6
+     - n/a
+     - n/a
+     - 7,484
+     - ``top_placement.rst``
+   * - top-5, scan_out func budget, HB1 registered
+     - fulda_ddc
+     - placement
+     - -46.8
+     - -553.2
+     - -9.1
+     - n/a
+     - n/a
+     - 7,489
+     - ``top_placement.rst``
