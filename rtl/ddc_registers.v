@@ -30,6 +30,7 @@ module ddc_registers (
     input  wire         snapshot_error,
     input  wire [31:0]  snapshot_data,
     output wire [3:0]   lane_enable,
+    output wire [3:0]   align_enable,
     output wire         out_enable,
     output wire         loop_run,
     output wire [31:0]  nco_frequency,
@@ -120,6 +121,11 @@ module ddc_registers (
 
     // configuration registers
     reg [3:0]  lane_enable_q;
+
+    // a copy for the alignment logic in the south band, which is too far from the
+    // west block for the shared register
+    (* keep *)
+    reg [3:0]  align_enable_q;
     reg        out_enable_q;
     reg        loop_run_q;
     reg [31:0] frequency_q;
@@ -134,6 +140,7 @@ module ddc_registers (
     always @(posedge clk) begin
         if (rst) begin
             lane_enable_q <= 4'hF;
+            align_enable_q <= 4'hF;
             out_enable_q <= 1'b1;
             loop_run_q <= 1'b0;
             frequency_q <= 32'd0;
@@ -147,6 +154,7 @@ module ddc_registers (
         end else begin
             if (write_now & is_ctrl) begin
                 lane_enable_q <= data[3:0];
+                align_enable_q <= data[3:0];
                 out_enable_q <= data[4];
                 loop_run_q <= data[5];
             end
@@ -322,6 +330,7 @@ module ddc_registers (
     assign snapshot_index = address[13:2];
 
     assign lane_enable = lane_enable_q;
+    assign align_enable = align_enable_q;
     assign out_enable = out_enable_q;
     assign loop_run = loop_run_q;
     assign nco_frequency = frequency_q;

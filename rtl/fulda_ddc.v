@@ -135,6 +135,7 @@ module fulda_ddc (
 
     // register map and commands
     wire [3:0]   lane_enable;
+    wire [3:0]   align_enable;
     wire         out_enable;
     wire         loop_run;
     wire [31:0]  nco_frequency;
@@ -207,6 +208,7 @@ module fulda_ddc (
         .snapshot_error     (snapshot_error),
         .snapshot_data      (snapshot_data),
         .lane_enable        (lane_enable),
+        .align_enable       (align_enable),
         .out_enable         (out_enable),
         .loop_run           (loop_run),
         .nco_frequency      (nco_frequency),
@@ -239,7 +241,7 @@ module fulda_ddc (
     ddc_align u_align (
         .clk          (clk_core),
         .rst          (unit_reset[ALIGN]),
-        .lane_enable  (lane_enable),
+        .lane_enable  (align_enable),
         .realign      (realign_command),
         .clear_error  (clear_error),
         .clear_gap    (clear_gap),
