@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # In this mode scan_out only carries the last flop of each chain, which the tester never samples, so it gets
-# the whole cycle. The chain outputs of lanes 2 and 3 cross most of the strip to the west edge.
+# most of the cycle. The chain outputs of lanes 2 and 3 cross most of the strip to the west edge.
 set scan_input_delay 355
-set scan_output_delay 0
+set scan_output_delay 100
 source [file join [file dirname [info script]] fulda_ddc.interfaces.sdc]
