@@ -119,3 +119,13 @@ reached yet.
      - n/a
      - 7,489
      - ``top_placement.rst``
+   * - top-6, lane-enable copy for u_align
+     - fulda_ddc
+     - placement
+     - -84.7
+     - -1,235.2
+     - -9.5
+     - n/a
+     - n/a
+     - 7,427
+     - ``top_placement.rst``

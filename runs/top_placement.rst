@@ -70,7 +70,37 @@ the lane enables registered beside the alignment logic. The next paths are the
 estimator's step update (``u_estimator/magnitude_q``, -27 ps), for which a register
 before the step rows is proposed.
 
-The floorplan check passes 9 of 9 items on run 5: every instance placed, 47.1%, the
+Run 6 gave ``u_align`` its own copy of the lane enables, written with the same data
+in the same cycle. The alignment paths left the worst list, but the new placement
+moved the estimator, and its 52-bit difference adder, which synthesis mapped to a
+chain of majority cells rather than the prefix structure of the RTL, became the worst
+path::
+
+   u_estimator/diff_rows_q[53]$_DFFE_PP_/QN         39.8
+   _46103_/Y (MAJx3_ASAP7_75t_SL)                  606.7
+   _46123_/Y (MAJx2_ASAP7_75t_SL)                  827.1
+   u_estimator/diff_q[51]$_DFFE_PP_/D              924.6   slack -84.7
+
+=======================  ============  ============
+Figure (placement)       run 5         run 6
+=======================  ============  ============
+setup WNS, SS            -46.8 ps      -84.7 ps
+setup TNS, SS            -553.2 ps     -1,235.2 ps
+hold WNS, FF (ideal)     -9.1 ps       -9.5 ps
+cells                    48,987        48,363
+SLVT share               5.4%          6.2%
+top utilisation          47.1%         46.9%
+=======================  ============  ============
+
+Run 6 misses the placement goal of -45 ps by 39.7 ps. The estimator computes one
+decision over 64 steps, so the fix is in its sequence: a register between the
+carry-save rows and the adder of the difference, and between the coefficient and the
+step rows of the skew update, each taking one more step. That fix is not made in this
+revision. Run 6 was made with a 0 ps functional ``scan_out`` budget, which the
+committed constraints raise to 100 ps; the scan outputs have over 150 ps of slack
+either way.
+
+The floorplan check passes 9 of 9 items on run 5 and on run 6: every instance placed, 47.1%, the
 eight macros (four SRAMs, four lanes) fixed in R0 or MY with 1 um halos, 403 pins on
 their edges, channels of 4 and 12 um, layers within M1 to M7, every supply pin
 connected, and 55 chains of at most 565 flops.

@@ -38,27 +38,28 @@ cells against the 20,000 estimate, most of it in the two half-band decimators.
 
 ## Targets and results
 
-Figures come from the runs named beside them: placement is run lane-5 and top-5 of
-`runs/index.rst`, with records in `runs/`. Setup is at SS
+Figures come from the runs named beside them: placement is run lane-5 and top-6 of
+`runs/index.rst`, with records in `runs/`. The top misses the placement goal of
+-45 ps on the estimator's 52-bit difference adder (`runs/top_placement.rst`). Setup is at SS
 (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with 8 ps.
 
 | Target | Limit | ddc_lane | fulda_ddc | Run |
 |---|---|---|---|---|
-| Clock period | 888.9 ps | WNS -1.8 ps, TNS -7.3 ps | WNS -46.8 ps, TNS -553.2 ps | placement |
-| Hold (FF, ideal clocks, not yet repaired) | 0 ps | -0.4 ps | -9.1 ps | placement |
+| Clock period | 888.9 ps | WNS -1.8 ps, TNS -7.3 ps | WNS -84.7 ps, TNS -1,235.2 ps | placement |
+| Hold (FF, ideal clocks, not yet repaired) | 0 ps | -0.4 ps | -9.5 ps | placement |
 | Sample inputs valid after clk_sub | 60 to 355 ps | in SDC | in SDC | `signoff --early` |
 | Output delay / hold on clk_core | 400 / 30 ps | | in SDC | `signoff --early` |
 | AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
 | Insertion, skew, regional gate pins | 595 / 100 / 80 / 30 ps | not measured (no tree yet) | not measured | |
 | clk_sub insertion / skew | 350 / 80 ps | not measured | | |
 | Gate enables against their own gate clock | met | not measured | not measured | |
-| SLVT share | at most 32% | 0.3% | 5.4% | placement |
-| Utilisation | 54% lane, 52% top | 48.8% | 47.1% (own area) | placement |
+| SLVT share | at most 32% | 0.3% | 6.2% | placement |
+| Utilisation | 54% lane, 52% top | 48.8% | 46.9% (own area) | placement |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | floorplan |
 | Routing layers | M1-M5 lane, M1-M7 top | set | set | `scripts/check_floorplan.tcl` |
 | Static IR drop | 1% lane, 2% top (3% total) | 2.73% (estimate, before the tree) | not run | placement |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
-| Cells | 26,000 lane, 20,000 top (estimates) | 31,894 placed | 48,987 placed | placement |
+| Cells | 26,000 lane, 20,000 top (estimates) | 31,894 placed | 48,363 placed | placement |
 
 The lane's IR figure is an estimate at an activity of 0.1 before the clock tree, when
 the datapath gate drives about 2,500 clock pins directly. It misses the 1% share and
