@@ -78,7 +78,7 @@
       "+test=disable",
       "+test=gaps",
       "+test=resets",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=fullscale",
       "+test=snapshot",
       "+test=axi"

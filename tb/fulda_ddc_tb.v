@@ -23,10 +23,10 @@ module fulda_ddc_tb;
   localparam integer CFG_RESET_MIN = 8;
   localparam integer SUB_RESET_MIN = 16;
   localparam integer STOP_CYCLES = 32;
-  localparam real LATENCY_START_MIN = 43.0;
-  localparam real LATENCY_START_MAX = 45.0;
-  localparam real LATENCY_DRIFT_MIN = 38.0;
-  localparam real LATENCY_DRIFT_MAX = 51.0;
+  localparam real LATENCY_START_MIN = 44.0;
+  localparam real LATENCY_START_MAX = 46.0;
+  localparam real LATENCY_DRIFT_MIN = 39.0;
+  localparam real LATENCY_DRIFT_MAX = 52.0;
 
   // register map
   localparam [15:0] REG_ID = 16'h0000;
@@ -79,6 +79,9 @@ module fulda_ddc_tb;
   localparam integer CFG_EVENT_WORD = 20;
   localparam integer CFG_EVENT_LANE = 21;
   localparam integer CFG_VARIANTS = 22;
+
+  // odd, so that a write can take effect in the update cycle of the first burst
+  localparam integer COLLISION_GAP = 101;
 
   localparam integer OUT_PRIMARY = 0;
   localparam integer OUT_WATCH = 1;
@@ -415,7 +418,7 @@ module fulda_ddc_tb;
   // ports must not take a transfer while the logic behind them is in reset
   always @(negedge clk_core) begin
     if (bench_ready) begin
-      if (!rst_core_n && core_reset_age >= 2 && out_valid)
+      if (!rst_core_n && core_reset_age >= 1 && out_valid)
         report_error("out_valid is high while clk_core is in reset");
       if (!rst_cfg_n && cfg_reset_age >= 2
           && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
@@ -720,10 +723,12 @@ module fulda_ddc_tb;
   // AXI4-Lite master; every transfer starts at a clk_cfg edge and samples late in the cycle
   reg axi_start_now = 1'b0;
   integer axi_timeout = 4000;
+  integer axi_start_cycle = 0;
   integer axi_accept_cycle = 0;
   real axi_accept_ns = 0.0;
   integer axi_b_cycle = 0;
   integer axi_r_cycle = 0;
+  integer axi_ar_cycle = 0;
   real axi_b_ns = 0.0;
 
   task automatic axi_transfer(input bit do_write, input [15:0] write_address, input [31:0] write_data,
@@ -747,6 +752,7 @@ module fulda_ddc_tb;
         #(DRIVE_NS);
       end
       axi_start_now = 1'b0;
+      axi_start_cycle = core_cycle;
       write_response = 2'b11;
       read_response = 2'b11;
       read_data = 32'd0;
@@ -806,6 +812,7 @@ module fulda_ddc_tb;
         if (ar_take) begin
           ar_open = 1'b0;
           s_axi_arvalid = 1'b0;
+          axi_ar_cycle = core_cycle;
           if (!do_write) begin
             axi_accept_cycle = core_cycle;
             axi_accept_ns = $realtime;
@@ -1344,8 +1351,8 @@ module fulda_ddc_tb;
       while (last_alternate < rise + 150 && history_alternate[(last_alternate + 1) % HISTORY]) last_alternate = last_alternate + 1;
       first_primary = rise + 150;
       while (first_primary > rise && history_primary[(first_primary - 1) % HISTORY]) first_primary = first_primary - 1;
-      if (last_primary < fall + 12 || first_alternate > fall + 40 || last_alternate < rise + 36 || first_primary > rise + 64)
-        $display("disable: all-lanes model to c+%0d, lane-2-off model c+%0d to e+%0d, all-lanes model from e+%0d; the specification gives c+12, c+40 to e+36, e+64 (c and e: ctl_enable edges at the lane pins)",
+      if (last_primary < fall + 30 || first_alternate > fall + 44 || last_alternate < rise + 30 || first_primary > rise + 44)
+        $display("disable: all-lanes model to c+%0d, lane-2-off model c+%0d to e+%0d, all-lanes model from e+%0d; the specification gives c+30, c+44 to e+30, e+44 (c and e: ctl_enable edges at the lane pins)",
                  last_primary - fall, first_alternate - fall, last_alternate - rise, first_primary - rise);
     end
   endtask
@@ -1373,11 +1380,13 @@ module fulda_ddc_tb;
       write_reg(REG_CTRL, case_config[CFG_CTRL]);
       rise = axi_accept_cycle + WRITE_EFFECT + PIN_DELAY;
       core_wait(160);
-      check_window(fall - 100, fall + 12, 1'b0, "before disable");
-      check_window(fall + 40, rise + 36, 1'b1, "lane 2 disabled");
-      check_window(rise + 64, rise + 150, 1'b0, "after enable");
+      // words read in c+1 to e are off and a derivative window reaches one word further, so
+      // output m (words m-6 to m+5, out_data in cycle m+36) is all-lanes to c-6, lane-2-off from c+8 to e-6
+      check_window(fall - 100, fall + 30, 1'b0, "before disable");
+      check_window(fall + 44, rise + 30, 1'b1, "lane 2 disabled");
+      check_window(rise + 44, rise + 150, 1'b0, "after enable");
       report_spans(fall, rise);
-      for (t = fall + 13; t < rise + 64; t = t + 1)
+      for (t = fall + 31; t < rise + 44; t = t + 1)
         if (!history_valid[t % HISTORY]) report_error($sformatf("disable: out_valid low in cycle %0d", t));
       out_mode = OUT_PRIMARY;
       expect_clean(20, "disable end");
@@ -1868,6 +1877,11 @@ module fulda_ddc_tb;
     bit completed;
     integer reference;
     integer pulse;
+    integer decisions;
+    integer latency;
+    integer update;
+    reg moved;
+    reg [31:0] gains [1:3];
     begin
       watchdog_cycles = 12000;
       load_case("nco", 1'b0, 1'b0, 1'b0);
@@ -1974,6 +1988,7 @@ module fulda_ddc_tb;
         report_error($sformatf("write and read in one cycle: responses %0d %0d, read %08h",
                                write_response, read_response, data));
       if (axi_r_cycle <= axi_b_cycle) report_error("write and read in one cycle: the read was answered first");
+      if (axi_ar_cycle < axi_b_cycle) report_error("write and read in one cycle: the read was accepted before the write response");
       axi_transfer(1'b1, REG_STEP_SKEW, 32'h0000_1111, 4'h3, 1'b1, REG_STEP_SKEW, write_response,
                    read_response, data, completed);
       if (write_response !== SLVERR || read_response !== OKAY || data !== 32'h0000_C3A5)
@@ -2044,6 +2059,37 @@ module fulda_ddc_tb;
       check_start_phase("realign after nco_load");
       write_reg(REG_COMMAND, CMD_LOAD);
       expect_clean(100, "load command");
+
+      // a firmware correction write with effect in the cycle in which the estimator writes its update
+      out_check = 1'b0;
+      for (k = 1; k < 4; k = k + 1) read_reg(REG_GAIN + 16 * k, gains[k]);
+      read_reg(REG_DECISIONS, value);
+      decisions = value[15:0];
+      write_reg(REG_STEP_OFFSET, 1);
+      write_reg(REG_STEP_GAIN, 64);
+      write_reg(REG_STEP_SKEW, 0);
+      write_reg(REG_BURST, COLLISION_GAP << 16 | 4);
+      write_reg(REG_OFFSET, 32'h0000_0123);
+      latency = axi_accept_cycle - axi_start_cycle;
+      write_reg(REG_CTRL, case_config[CFG_CTRL] | LOOP_RUN);
+      update = axi_accept_cycle + WRITE_EFFECT + 1 + COLLISION_GAP + 16 - 1 + 63;
+      start = update - WRITE_EFFECT - latency;
+      while (core_cycle < start) core_wait(1);
+      axi_start_now = 1'b1;
+      write_reg(REG_OFFSET, 32'h0000_0456);
+      if (axi_accept_cycle + WRITE_EFFECT != update)
+        report_error($sformatf("collision: the write took effect in cycle %0d, not in the update cycle %0d",
+                               axi_accept_cycle + WRITE_EFFECT, update));
+      wait_decisions(decisions + 1, 400, 8, "collision decision");
+      write_reg(REG_CTRL, case_config[CFG_CTRL]);
+      expect_reg(REG_OFFSET, 32'h0000_0456, "firmware write in the estimator's update cycle");
+      moved = 1'b0;
+      for (k = 1; k < 4; k = k + 1) begin
+        read_reg(REG_GAIN + 16 * k, value);
+        if (value !== gains[k]) moved = 1'b1;
+      end
+      if (!moved) report_error("collision: the estimator's update of the other lanes was lost");
+      reconfigure("after the collision");
 
       // accumulator reads while the estimator bursts and decides
       write_reg(REG_STEP_OFFSET, 0);
