@@ -59,6 +59,8 @@ Figures come from the runs named beside them: placement is run lane-5 and top-6 
 | Routing layers | M1-M5 lane, M1-M7 top | set | set | `scripts/check_floorplan.tcl` |
 | Static IR drop | 1% lane, 2% top (3% total) | 2.73% (estimate, before the tree) | not run | placement |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
+| Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11 at TAPS 5 | `signoff run --only lock,design,bench` |
+| Accumulator gates open on one cycle | one cycle | | 6 of 6 bursts | `tests/acc_gate_tb.v` |
 | Cells | 26,000 lane, 20,000 top (estimates) | 31,894 placed | 48,363 placed | placement |
 
 The lane's IR figure is an estimate at an activity of 0.1 before the clock tree, when
