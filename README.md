@@ -28,7 +28,11 @@ placement on a designed floorplan. Clock trees, routing, GDS and the full `signo
 runs are the next stage, so every timing figure below is from placement with ideal
 clocks and estimated wires, and the SRAM Liberty is a typical-only view, so figures
 that rest on it are estimates. Open items stand in `signoff/pending` and in the
-review table of `doc/design_review.rst` (rows C1, C2 and C5 are open).
+review table of `doc/design_review.rst` (rows C1, C2 and C5 are open). The mutants
+check cannot run yet: with no mutant on, the design as Yosys reads it fails the
+workload run on its Q outputs, while the Verilator RTL run passes, and the cause is
+not found. Gate-level simulation and equivalence, which would show the same fault in
+the synthesised netlist, are not run yet.
 
 The lane is built with TAPS 5. The first synthesis gave 34,371 cells at TAPS 9 and
 32,258 at TAPS 5 against the 26,000-cell estimate, and 5 is the tap count nearest the
