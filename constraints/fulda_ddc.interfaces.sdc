@@ -58,9 +58,10 @@ proc constrain_chains {reference chains} {
     set_output_delay {*}$reference -min 0 [get_ports $outputs]
 }
 
-# Chain 10K is the clk_sub chain of lane K, and chain 54 shifts on clk_cfg. All other chains shift on clk_core.
+# Chain 10K is the clk_sub chain of lane K, and chain 54 shifts on clk_cfg. All other chains, 55 among them, shift on clk_core.
 set core_chains {}
-for {set chain 0} {$chain < 54} {incr chain} {
+for {set chain 0} {$chain < 56} {incr chain} {
+    if {$chain == 54} continue
     if {$chain >= 40 || $chain % 10 != 0} {
         lappend core_chains $chain
     }

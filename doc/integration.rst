@@ -117,7 +117,7 @@ Scan
 
 The block has a functional mode and a scan shift mode. In shift mode ``test_mode`` and
 ``scan_en`` are held at 1, every clock root runs at 200 MHz and every clock gate is
-open. The 55 chains and their clocks are listed in the Interface chapter under Scan.
+open. The 56 chains and their clocks are listed in the Interface chapter under Scan.
 The tester drives ``scan_in`` and samples ``scan_out`` with 2,500 ps of input and
 output delay against the chain's clock. The block has no capture-mode constraints, and
 the ASAP7 scan flop inverts the data from one flop to the next.

@@ -189,13 +189,13 @@ the north edge above lane *K*.
      - 0 in the functional mode, 1 in scan shift.
    * - ``scan_in``
      - in
-     - 55
+     - 56
      - chain clock
      - west
      - Scan chain inputs (see Scan).
    * - ``scan_out``
      - out
-     - 55
+     - 56
      - chain clock
      - west
      - Scan chain outputs.
@@ -1426,8 +1426,8 @@ ends on the first stage of a synchroniser.
      - Domain
    * - 10\ *K* to 10\ *K*\ +9
      - Lane *K*. Lane chain 0 is on clk_subK and lane chains 1 to 9 on clk_core.
-   * - 40 to 53
-     - Top, clk_core (about 7,500 flops)
+   * - 40 to 53, 55
+     - Top, clk_core (8,617 flops in run top-9, 575 a chain)
    * - 54
      - Top, clk_cfg
 

@@ -244,8 +244,10 @@ Scan flops replace the plain flops in the layout flow, and the chains are stitch
 placement. Each chain holds one clock domain and at most 600 flops. A lane has ten
 chains, chain 0 on ``clk_sub`` (439 flops) and chains 1 to 9 on ``clk_core`` (about 346
 flops each), which pass to top ports 10\ *K* to 10\ *K*\ +9. The top adds chains 40 to
-53 on ``clk_core`` (about 7,500 flops in all) and chain 54 on ``clk_cfg``, so the top
-has 55 chains. The ASAP7 scan flop has only an inverted output, so the data in a chain
+53 and 55 on ``clk_core`` (8,617 flops in all in run top-9, about 575 a chain) and chain
+54 on ``clk_cfg``, so the top has 56 chains. Chain 55 was added after RTL freeze: with
+the pipelined estimator, the 14 clk_core chains of run top-9 held 615 flops each
+(``FLW-0065``), over the limit of 600. The ASAP7 scan flop has only an inverted output, so the data in a chain
 is inverted from one flop to the next. No chain ends on the first stage of a
 synchroniser.
 

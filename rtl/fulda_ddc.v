@@ -40,11 +40,11 @@ module fulda_ddc (
     input  wire        s_axi_rready,
     input  wire        scan_en,
     input  wire        test_mode,
-    // chains 40 to 54 of the top are stitched in the layout flow
+    // chains 40 to 55 of the top are stitched in the layout flow
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [54:0] scan_in,
+    input  wire [55:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [54:0] scan_out
+    output wire [55:0] scan_out
 );
 
     // core reset, one copy for each region
@@ -651,6 +651,6 @@ module fulda_ddc (
         .scan_out      (scan_out[39:30])
     );
 
-    assign scan_out[54:40] = 15'd0;
+    assign scan_out[55:40] = 16'd0;
 
 endmodule

@@ -14,7 +14,7 @@ set targets {
     fulda_ddc {
         utilisation 52.0
         top_layer M7
-        chains {40 clk_core 41 clk_core 42 clk_core 43 clk_core 44 clk_core 45 clk_core 46 clk_core 47 clk_core 48 clk_core 49 clk_core 50 clk_core 51 clk_core 52 clk_core 53 clk_core 54 clk_cfg}
+        chains {40 clk_core 41 clk_core 42 clk_core 43 clk_core 44 clk_core 45 clk_core 46 clk_core 47 clk_core 48 clk_core 49 clk_core 50 clk_core 51 clk_core 52 clk_core 53 clk_core 54 clk_cfg 55 clk_core}
         sides {north {clk_core clk_cfg rst_core_n clk_sub* rst_sub* sub*} south {out_*} west {s_axi_* rst_cfg_n scan_* test_mode}}
     }
 }

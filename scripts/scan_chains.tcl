@@ -5,7 +5,7 @@
 set level $::env(LEVEL)
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
-set chain_counts {ddc_lane 10 fulda_ddc 55}
+set chain_counts {ddc_lane 10 fulda_ddc 56}
 
 proc fail {text} {
     puts "ERROR: $text"

@@ -120,7 +120,7 @@ module fulda_ddc_tb;
   wire [1:0] s_axi_rresp;
   wire s_axi_rvalid;
   reg s_axi_rready = 1'b0;
-  wire [54:0] scan_out;
+  wire [55:0] scan_out;
 
   fulda_ddc dut (
     .clk_sub0(clk_sub[0]),
@@ -164,7 +164,7 @@ module fulda_ddc_tb;
     .s_axi_rready(s_axi_rready),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(55'd0),
+    .scan_in(56'd0),
     .scan_out(scan_out)
   );
 

@@ -72,7 +72,7 @@ module reset_x_tb;
     wire [31:0] rdata;
     wire [1:0] rresp;
     wire rvalid;
-    wire [54:0] scan_out;
+    wire [55:0] scan_out;
 
     fulda_ddc dut (
         .clk_sub0      (clk_sub[0]),
@@ -116,7 +116,7 @@ module reset_x_tb;
         .s_axi_rready  (rready),
         .scan_en       (1'b0),
         .test_mode     (1'b0),
-        .scan_in       (55'd0),
+        .scan_in       (56'd0),
         .scan_out      (scan_out)
     );
 

@@ -2,8 +2,10 @@ set block [ord::get_db_block]
 set chain_limit 600
 
 # Chains 0 to 39 pass through the lanes. The top's own flops form chains
-# 40 to 53 on clk_core (about 7,500 flops) and 54 on clk_cfg.
-set chain_plan {clk_core {40 41 42 43 44 45 46 47 48 49 50 51 52 53} clk_cfg {54}}
+# 40 to 53 and 55 on clk_core and 54 on clk_cfg. Chain 55 came with the
+# pipelined estimator, after which 14 clk_core chains held 615 flops each
+# (FLW-0065 in run top-9) against the limit of 600.
+set chain_plan {clk_core {40 41 42 43 44 45 46 47 48 49 50 51 52 53 55} clk_cfg {54}}
 
 proc by_x {a b} {
     return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]

@@ -24,7 +24,10 @@ to draw at this scale. It is written by `make readme-picture` from
 ## Status
 
 The design is **not signed off**. Its RTL is frozen at commit `fab76c4`; later RTL
-changes need a reason from a report, a review or a failing test. The lane partition is
+changes need a reason from a report, a review or a failing test. Since the freeze the
+top's `scan_in` and `scan_out` have one more bit (56), for a fifteenth top `clk_core`
+chain: run top-9 stitched 615 flops into each of fourteen (`FLW-0065`), over the
+limit of 600. The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
 with 26 checks passed on run lane-7 (`runs/signoff_runs.rst`). The top is
 placed, has its clock trunk and routes globally with no overflow (run top-9), but its
