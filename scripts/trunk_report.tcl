@@ -8,7 +8,6 @@ set block_skew 100.0
 set partition_skew 80.0
 set sub_skew 80.0
 set gate_spread 30.0
-set expected_gates 11
 
 puts "clock arrivals, flat $mode $corner, $::env(FLAT_CLOCKS) clocks, $parasitics_note"
 puts "Arrivals are late rising arrivals in ps with the SDC's derates. Skew is the spread of arrivals over the sinks."
@@ -107,8 +106,12 @@ proc branch_sinks {pin} {
 puts ""
 puts [format "%-34s %9s %6s %9s %9s" gate "CLK pin" sinks earliest latest]
 set gate_arrivals {}
+set gate_counts {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
     set name [get_full_name $gate]
+    set owner $name
+    regexp {^(u_lane\d/[^/\\]+|u_[a-z]+_gate)\\?/} $name -> owner
+    dict incr gate_counts $owner
     set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
     set gated [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
     set at_gate [arrival $clock_pin]
@@ -139,7 +142,19 @@ foreach clock {clk_sub0 clk_sub1 clk_sub2 clk_sub3} {
     judge [expr {$latest <= $sub_insertion}] [format "%s insertion %.1f ps (at most %.0f)" $clock $latest $sub_insertion]
     judge [expr {$skew <= $sub_skew}] [format "%s skew %.1f ps (at most %.0f)" $clock $skew $sub_skew]
 }
-judge [expr {[llength $gate_arrivals] == $expected_gates}] "[llength $gate_arrivals] regional gates ($expected_gates expected)"
+# Each lane has its two gates, and each of the top's three gates one copy or
+# more, one for each region that holds enough of its registers.
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set count 0
+    dict for {owner number} $gate_counts {
+        if {[string match $lane/* $owner]} { incr count $number }
+    }
+    judge [expr {$count == 2}] "$lane has $count regional gates (2 expected)"
+}
+foreach wrapper {u_estimator_gate u_decimator_gate u_snapshot_gate} {
+    set count [expr {[dict exists $gate_counts $wrapper] ? [dict get $gate_counts $wrapper] : 0}]
+    judge [expr {$count >= 1}] "$wrapper has $count copies (at least 1 expected)"
+}
 if {[llength $gate_arrivals]} {
     judge [expr {[spread $gate_arrivals] <= $gate_spread}] \
         [format "regional gate clock pins within %.1f ps of each other (at most %.0f)" [spread $gate_arrivals] $gate_spread]

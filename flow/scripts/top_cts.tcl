@@ -229,38 +229,106 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each gate moves onto the trunk at the mean x of the registers behind it,
-# where its tree starts, with the flop that registers its enable. A gate of
-# the west block stays at the block's tap.
+# Each gate is cloned for every region that holds enough of its registers,
+# and each copy stands at its region's tap point on the trunk, beside the
+# lane's clk_core pin or at the west block's tap. Its clock pin then hangs on
+# a tap of the same arm as the lane pin, so the eleven gate clock pins and the
+# lanes' pins (beside which the lanes' gates sit) are reached together, and
+# the gated tree below each copy spans one region, as a lane's does. A region
+# with fewer than clone_minimum registers of a gate joins the nearest region
+# that has a copy. The original instance takes the region with the most
+# registers; the copies share its enable and test inputs.
+set clone_minimum 64
 set register_nets {}
 set gate_row 2
 set gate_index 0
+proc region_tap_x {region} {
+    global west_tap_x lane_x
+    if {$region eq "west"} { return $west_tap_x }
+    return [lindex $lane_x [string index $region end]]
+}
 foreach iterm $gates {
     set gate [$iterm getInst]
     regexp {^(u_[a-z]+_gate)} [$gate getName] -> wrapper
-    set sum 0.0
-    set count 0
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set gated_name [$gated getName]
+    foreach region $regions { set gate_members($region) {} }
+    foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {
-            set sum [expr {$sum + [pin_x $load]}]
-            incr count
+            lappend gate_members([region_of [pin_x $load]]) $load
         }
     }
-    set x [expr {$sum / $count}]
-    if {$x < $west_edge} { set x $west_tap_x }
-    set net [clock_buffer clk_core_tap_$wrapper BUFx12f_ASAP7_75t_L $x [expr {$trunk_y + $gate_row * $row_height}] \
-        [dict get $arm_net [arm_of $x]]]
-    $iterm disconnect
-    $iterm connect $net
-    place_clock_cell $gate $x [expr {$trunk_y + ($gate_row + 1) * $row_height}]
-    foreach inst [$block getInsts] {
-        if {[string first "${wrapper}\\/" [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
-            place_clock_cell $inst $x [expr {$trunk_y + ($gate_row + 2) * $row_height}]
+    set kept [lsort -decreasing -integer -index 1 [lmap region $regions {list $region [llength $gate_members($region)]}]]
+    set copies {}
+    foreach entry $kept {
+        if {[lindex $entry 1] >= $clone_minimum} { lappend copies [lindex $entry 0] }
+    }
+    if {![llength $copies]} { set copies [list [lindex $kept 0 0]] }
+    foreach region $regions {
+        if {$region in $copies || ![llength $gate_members($region)]} continue
+        set nearest [lindex $copies 0]
+        foreach copy $copies {
+            if {abs([region_tap_x $copy] - [region_tap_x $region]) < abs([region_tap_x $nearest] - [region_tap_x $region])} {
+                set nearest $copy
+            }
         }
+        lappend gate_members($nearest) {*}$gate_members($region)
+        set gate_members($region) {}
     }
 
-    # The inverter and any buffers between the enable flop and the gate
-    # follow them, or the enable crosses the block to the early gate clock.
+    set first 1
+    foreach region $copies {
+        set x [region_tap_x $region]
+        set tap [clock_buffer clk_core_tap_${wrapper}_$region BUFx12f_ASAP7_75t_L $x \
+            [expr {$trunk_y + $gate_row * $row_height}] [dict get $arm_net [arm_of $x]]]
+        if {$first} {
+            set copy $gate
+            $iterm disconnect
+            $iterm connect $tap
+            set copy_gclk [[$gate findITerm GCLK] getNet]
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+            foreach pin [$gate getITerms] {
+                set name [[$pin getMTerm] getName]
+                if {$name in {CLK GCLK} || [$pin getNet] eq "NULL" || [[$pin getNet] isSpecial]} continue
+                [$copy findITerm $name] connect [$pin getNet]
+            }
+            [$copy findITerm CLK] connect $tap
+            set copy_gclk [odb::dbNet_create $block ${gated_name}_$region]
+            $copy_gclk setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_gclk
+        }
+        place_clock_cell $copy $x [expr {$trunk_y + ($gate_row + 1) * $row_height}]
+        lappend taps [list $tap gate [$copy findITerm CLK]]
+
+        # The gated tap stands at the mean x of the copy's registers and feeds
+        # the tree that the tree builder makes below it.
+        set sum 0.0
+        foreach load $gate_members($region) { set sum [expr {$sum + [pin_x $load]}] }
+        set tree_x [expr {$region eq "west" ? $x : $sum / [llength $gate_members($region)]}]
+        set tree_net [clock_buffer ${gated_name}_tap_$region BUFx12f_ASAP7_75t_L $tree_x \
+            [expr {$trunk_y + ($gate_row + 2) * $row_height}] $copy_gclk]
+        foreach load $gate_members($region) {
+            $load disconnect
+            $load connect $tree_net
+        }
+        lappend register_nets [$tree_net getName]
+        lappend taps [list $tree_net registers ""]
+        utl::info FLW 78 "[$copy getName]: [llength $gate_members($region)] registers in $region, clock tap at x = [format %.1f $x] um, tree tap at x = [format %.1f $tree_x] um"
+
+        set first 0
+    }
+
+    # The flop that registers the enable, and the inverter and buffers
+    # between it and the gates, stand at the mean x of the copies, so that
+    # the enable reaches each copy across at most half the strip.
+    set enable_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap region $copies {region_tap_x $region}]]] / [llength $copies]}]
+    set enable_y [expr {$trunk_y + ($gate_row + 2) * $row_height}]
+    foreach inst [$block getInsts] {
+        if {[string first "${wrapper}\\/" [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
+            place_clock_cell $inst $enable_x $enable_y
+        }
+    }
     set enable_net [[$gate findITerm ENA] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
@@ -268,7 +336,7 @@ foreach iterm $gates {
             if {[$load isOutputSignal]} { set driver [$load getInst] }
         }
         if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
-        $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$trunk_y + ($gate_row + 2) * $row_height}]]
+        $driver setLocation [ord::microns_to_dbu $enable_x] [ord::microns_to_dbu $enable_y]
         $driver setPlacementStatus PLACED
         set enable_net ""
         foreach input [$driver getITerms] {
@@ -276,28 +344,6 @@ foreach iterm $gates {
         }
         if {$enable_net eq ""} break
     }
-    lappend taps [list $net gate $iterm]
-    utl::info FLW 78 "[$gate getName]: $count registers, tap at x = [format %.1f $x] um"
-
-    # The gated clock leaves the gate through one strong buffer. A gate whose
-    # registers lie in one region feeds that region's tap from it, the
-    # decimator's gate feeds arm buffers of its own like the trunk's.
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks [lsearch -all -inline -not [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? $load : ""}}] {}]
-    set drive [clock_buffer [$gated getName]_drive BUFx16f_ASAP7_75t_L [expr {$x + 3.0}] \
-        [expr {$trunk_y + ($gate_row + 1) * $row_height}] $gated]
-    set sink_regions [lsort -unique [lmap iterm $sinks {region_of [pin_x $iterm]}]]
-    if {[llength $sink_regions] == 1} {
-        set source [list apply {{net x} {return $net}} $drive]
-    } else {
-        set gated_arms [dict create]
-        dict for {arm arm_x_value} $arm_x {
-            dict set gated_arms $arm [clock_buffer [$gated getName]_arm_$arm BUFx16f_ASAP7_75t_L [expr {$arm_x_value + 3.0}] \
-                [expr {$trunk_y + ($gate_row + 1) * $row_height}] $drive]
-        }
-        set source [list apply {{arms x} {return [dict get $arms [arm_of $x]]}} $gated_arms]
-    }
-    lappend register_nets {*}[split_by_region $sinks [$gated getName]_tap [expr {-4 - $gate_index}] $source]
     incr gate_row 3
     incr gate_index
 }
@@ -352,15 +398,18 @@ proc leaf_buffers {net} {
     }
     return $found
 }
-set snapshot_net [[[lindex $gates [lsearch -glob [lmap iterm $gates {[$iterm getInst] getName}] u_snapshot_gate*]] getInst] findITerm GCLK]
-set snapshot_leaves [leaf_buffers [$snapshot_net getNet]]
+set snapshot_tap [$block findNet clk_snapshot_tap_west]
+if {$snapshot_tap eq "NULL"} {
+    utl::error FLW 82 "no snapshot tree tap in the west block for the memory clocks"
+}
+set snapshot_leaves [leaf_buffers $snapshot_tap]
 foreach {iterm old_net} $sram_clocks {
     set pin_box [$iterm getBBox]
-    set best [list 0 [$snapshot_net getNet]]
+    set best {}
     foreach inst $snapshot_leaves {
         set box [$inst getBBox]
         set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-        if {[lindex $best 0] == 0 || $distance < [lindex $best 0]} {
+        if {![llength $best] || $distance < [lindex $best 0]} {
             set best [list $distance [[$inst findITerm Y] getNet]]
         }
     }
@@ -371,11 +420,11 @@ set_dont_use [lsearch -all -inline -not $::env(FLOW_DONT_USE) SDF*]
 
 # trunk balance
 # The tree builder balances each tap net alone. The taps are then padded with
-# buffers ahead of the tap buffer, first so that the top's three gate clock
-# pins meet, then so that the register groups' mean latencies, clk_cfg's
-# among them, meet those of the lanes. A lane's registers are taken at its clk_core pin plus the lane's
-# own insertion, which its view leaves out while it is written with ideal
-# clocks.
+# buffers ahead of the tap buffer, first so that the regional gate clock pins
+# (the top's gate copies and the lanes' clk_core pins) meet, then so that the
+# register groups' mean latencies, clk_cfg's among them, meet those of the
+# lanes. A lane's registers are taken at its clk_core pin plus the lane's own
+# insertion (FLOW_LANE_CLOCK_LATENCY), which its view counts into its arcs.
 set lane_latency $::env(FLOW_LANE_CLOCK_LATENCY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -432,6 +481,8 @@ proc pad_tap {net} {
         -buffer_name ${name}_pad$pad_count -net_name ${name}_pad${pad_count}_net
 }
 
+# The regional gate clock pins: the top's gate copies and the lanes'
+# clk_core pins, beside which the lanes' gates sit.
 proc gate_points {} {
     global taps
     sta::worst_slack -max
@@ -439,7 +490,7 @@ proc gate_points {} {
     foreach tap $taps {
         lassign $tap net kind iterm
         switch $kind {
-            gate { lappend points [list $net [arrival_ps [sta_pin $iterm]] pad_tap] }
+            gate - lane { lappend points [list $net [arrival_ps [sta_pin $iterm]] pad_tap] }
         }
     }
     return $points
@@ -453,7 +504,7 @@ proc group_points {} {
         lassign $tap net kind iterm
         switch $kind {
             registers { lappend points [list $net [lindex [mean_register_ps $net] 0] pad_tap] }
-            lane { lappend points [list $net [expr {[arrival_ps [sta_pin $iterm]] + $lane_latency}] pad_tap] }
+            lane { lappend points [list $net [expr {[arrival_ps [sta_pin $iterm]] + $lane_latency}] pad_tap 1] }
         }
     }
     return $points
@@ -461,9 +512,11 @@ proc group_points {} {
 
 # The target is the latest point of the first round. One pad is about 19 ps
 # at the slow corner, so a point gets as many pads as fit in its gap, and a
-# second and third round correct the estimate.
+# second and third round correct the estimate. A point may carry a limit on
+# the pads it takes in one balance.
 proc balance {points_proc label} {
     set target ""
+    set taken [dict create]
     for {set round 0} {$round < 4} {incr round} {
         set points [$points_proc]
         if {$target eq ""} {
@@ -471,9 +524,14 @@ proc balance {points_proc label} {
         }
         set padded 0
         foreach point $points {
-            lassign $point net time pad
+            lassign $point net time pad limit
             utl::info FLW 75 [format "%s round %d: %-28s %.1f ps" $label $round [$net getName] $time]
             set count [expr {int(($target - $time) / 18.6 + 0.5)}]
+            if {$limit ne ""} {
+                set before [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+                set count [expr {max(0, min($count, $limit - $before))}]
+                dict set taken $net [expr {$before + $count}]
+            }
             for {set k 0} {$k < $count} {incr k} {
                 $pad $net
                 incr padded
@@ -483,8 +541,25 @@ proc balance {points_proc label} {
         estimate_parasitics -placement
     }
 }
+
+# The regional gate clock pins meet first. The register groups then meet the
+# latest group. The top's gated registers lie about 50 ps further behind
+# their gate than a lane's behind its clk_core pin (gate, gated tap and a tree
+# over a band of up to 1,200 registers, against the lane's 189 ps), so the
+# lanes' taps take at most one pad (about 19 ps) here: the lanes' pins then
+# stay within the 30 ps of the gate pins, and the rest of the difference
+# stays as skew between the lanes' and the top's registers.
 balance gate_points gates
 balance group_points registers
+
+# A lane's pad above moves its pin away from the top's gate copies, which
+# then take at most one pad each towards the latest pin.
+proc gate_window_points {} {
+    return [lmap point [gate_points] {
+        list {*}$point [expr {[string match clk_core_tap_u_lane* [[lindex $point 0] getName]] ? 0 : 1}]
+    }]
+}
+balance gate_window_points window
 foreach point [gate_points] {
     utl::info FLW 76 [format "gate clock pin %-28s %.1f ps" [[lindex $point 0] getName] [lindex $point 1]]
 }
@@ -507,6 +582,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The enable flops and inverters that moved to the gates' copies drive new
+# long nets, which repair_design buffers before the timing repair.
+repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -9,9 +9,13 @@ source flow/scripts/read_design.tcl
 set lane_master [[ord::get_db] findMaster ddc_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
-set west_block 135.0
+# The west block and the south band are 8.1 um (150 sites) and 1.35 um
+# (5 rows) larger than in run top-9, whose 55.3% top utilisation after the
+# clock tree stood over the 52% limit; the outline that the frozen cell area
+# needs is derived in the specification (Outline at RTL freeze).
+set west_block 143.1
 set lane_channel 4.0
-set south_band 24.0
+set south_band 25.35
 set north_band 2.0
 set macro_halo 1.0
 set core_margin 1.08
