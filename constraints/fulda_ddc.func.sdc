@@ -10,8 +10,15 @@ create_clock -name clk_sub3 -period 888.89 [get_ports clk_sub3]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# In this mode scan_out only carries the last flop of each chain, which the tester never samples, so it gets
-# most of the cycle. The chain outputs of lanes 2 and 3 cross most of the strip to the west edge.
-set scan_input_delay 355
-set scan_output_delay 100
 source [file join [file dirname [info script]] fulda_ddc.interfaces.sdc]
+
+# scan ports
+# In this mode the tester holds scan_in and never samples scan_out: scan_en = 0 deselects every scan input, and
+# scan_out only carries the last flop of each chain. The chains of lanes 2 and 3 cross about 600 um of the strip
+# from and to the west edge, about 440 ps of buffered wire, which no port budget inside one cycle leaves room for
+# (-409.9 ps and -193.6 ps at global route in run top-10). The ports therefore get no port delay but a bound of
+# one core period, as the resets do, and no hold check.
+set_max_delay -ignore_clock_latency 888.89 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 888.89 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -44,6 +44,7 @@ set_output_delay {*}$cfg_clock -max 890 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
 # scan chains
+# Each mode sets the chain port delays, or leaves them out and bounds the ports itself.
 proc constrain_chains {reference chains} {
     global scan_input_delay scan_output_delay
     set inputs {}
@@ -61,17 +62,18 @@ proc constrain_chains {reference chains} {
 # Chain 10K is the clk_sub chain of lane K, and chain 54 shifts on clk_cfg. All other chains, 55 among them, shift on clk_core.
 set core_chains {}
 for {set chain 0} {$chain < 56} {incr chain} {
-    if {$chain == 54} continue
-    if {$chain >= 40 || $chain % 10 != 0} {
+    if {$chain != 54 && ($chain >= 40 || $chain % 10 != 0)} {
         lappend core_chains $chain
     }
 }
-constrain_chains $core_clock $core_chains
-constrain_chains $cfg_clock {54}
-constrain_chains [at_mean_arrival clk_sub0] {0}
-constrain_chains [at_mean_arrival clk_sub1] {10}
-constrain_chains [at_mean_arrival clk_sub2] {20}
-constrain_chains [at_mean_arrival clk_sub3] {30}
+if {[info exists scan_input_delay]} {
+    constrain_chains $core_clock $core_chains
+    constrain_chains $cfg_clock {54}
+    constrain_chains [at_mean_arrival clk_sub0] {0}
+    constrain_chains [at_mean_arrival clk_sub1] {10}
+    constrain_chains [at_mean_arrival clk_sub2] {20}
+    constrain_chains [at_mean_arrival clk_sub3] {30}
+}
 
 # resets
 # Every reset port is asynchronous and reaches only a reset synchroniser, in the top or in a lane. Its delay is bounded to one core period, and removal is left to the synchroniser.
