@@ -27,16 +27,6 @@ gds = "build/ddc_lane/final.gds"
 lib = { slow = "build/ddc_lane/views/ddc_lane_slow.lib", typical = "build/ddc_lane/views/ddc_lane_typical.lib", fast = "build/ddc_lane/views/ddc_lane_fast.lib" }
 
 [[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 0.355]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 0.100]
-
-[[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
@@ -58,6 +48,12 @@ load_ff = 10.0
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 reason = "asynchronous resets, released through the top's reset synchronisers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "held by the tester in the functional mode, where scan_en = 0 deselects every scan input; bounded to one core period in the SDC"
 
 [[crossing]]
 scheme = "other"
