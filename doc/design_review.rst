@@ -151,11 +151,15 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        full-scale tone above about 0.16 of the sample rate clips d. At 0.25 of the
        sample rate the fundamental of d is 25% low, against the 5% band rule.
      - high
-     - Open. Proposed: keep d at 18 bits (a 16 x 18 skew multiply), or scale the
-       coefficients by one quarter and shift by 13 in the skew product. Until then
-       the band table holds for inputs below -4.4 dBFS at the band edge.
-     - Model test to be added with the fix (a full-scale tone at 0.25 of the sample
-       rate against the unsaturated derivative).
+     - Fixed. *d* is rounded at bit 14 instead of 12 (a quarter of the derivative)
+       and the skew product shifts by 13 instead of 15 to an 18-bit *p*. The 16 x 16
+       skew multiply and the filter's adder tree stay as they were, where an 18-bit
+       *d* would have added a prefix level to the skew multiply on a critical path.
+       The band table is unchanged.
+     - Model test ``test_full_scale_tone_derivative`` (x at 32752, 0.25 of the sample
+       rate, TAPS 5, 9 and 13: the skew product within 1 LSB of the unsaturated
+       filter output and its fundamental within 1%). All eleven bench runs at TAPS 5
+       against the regenerated cases.
    * - C3
      - TAPS 5 saves 2,113 cells (6%) and narrows the 5% skew band from 0.39 to 0.275
        of the sample rate. No tap count reaches the 26,000-cell estimate.

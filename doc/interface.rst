@@ -257,11 +257,13 @@ letters name stage results.
    * - Derivative
      - coefficients c\ :sub:`i`, 12 fraction bits
      - *d*\ [*n*] = sat16((Σ\ :sub:`i=1..H` c\ :sub:`i`·(*x*\ [*n*\ +\ *i*] -
-       *x*\ [*n*\ -\ *i*]) + 2\ :sup:`11`) >>> 12), H = (TAPS-1)/2.
+       *x*\ [*n*\ -\ *i*]) + 2\ :sup:`13`) >>> 14), H = (TAPS-1)/2. *d* is a
+       quarter of the derivative in units of *x*.
    * - Skew
      - ``ctl_skew`` 16 bits signed Q0.15, in units of Ts
-     - *p* = (skew·*d* + 2\ :sup:`14`) >>> 15, *y* = sat16(*x* - *p*). A sample taken
-       late by D·Ts is corrected by skew = D.
+     - *p* = (skew·*d* + 2\ :sup:`12`) >>> 13, 18 bits signed,
+       *y* = sat16(*x* - *p*). A sample taken late by D·Ts is corrected by
+       skew = D.
    * - NCO phase
      - 32 bits, 2\ :sup:`32` is one turn
      - Sample *n* gets phase φ\ :sub:`0` + (*n* - *n*\ :sub:`0`)·f mod 2\ :sup:`32`

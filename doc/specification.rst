@@ -41,6 +41,18 @@ window always covers three words and the throughput does not depend on TAPS. The
 correction subtracts the derivative scaled by the lane's skew estimate. The corrected
 sample *y* is mixed to baseband with a 32-bit NCO and a quarter-wave sine table.
 
+The filter output *d* holds a quarter of the derivative, and the skew product shifts
+by 13 instead of 15 to restore the scale. At the scale of *x* a full-scale tone above
+about 0.15 fs would exceed 16 bits at TAPS 5, and at 0.25 fs its clipped fundamental
+would be 10% to 36% low with the sample phase (25% on average). The filter gain stays
+below 2.7 at every TAPS, so a quarter scale keeps every tone up to fs/2 within 16 bits. An 18-bit *d* would also have kept it, but it needs a 16 x 18 skew
+multiply whose 34-bit final adder has one prefix level more than the 32-bit adder of
+the 16 x 16 multiply. The multiplier stages and the derivative filter are the lane's
+critical paths (see SLVT share), so the quarter scale is built, which leaves the
+filter's adder tree and the skew multiply unchanged. It drops the two low bits of *d*,
+which adds at most \|skew\|·2\ :sup:`-14` LSB to the error of *p* (0.25 LSB at a skew
+of 0.125 Ts).
+
 Every lane has fourteen general multipliers: two for gain, two for skew, four for the
 mixer, two for power and four for the neighbour correlations. They are pipelined over
 two cycles, with the partial products reduced to two carry-save rows in the first and

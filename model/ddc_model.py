@@ -134,7 +134,7 @@ def lane_derivative(window, taps):
         total = 0
         for i, c in enumerate(derivative_coefficients(taps), start=1):
             total += c * (window[centre + i] - window[centre - i])
-        result.append(int(sat16(round_shift(total, 12))))
+        result.append(int(sat16(round_shift(total, 14))))
     return result
 
 
@@ -497,10 +497,11 @@ def run(samples, valid=None, settings=None, lane_on=None, error=None, aligned=No
         ahead[:-i] = stream[i:]
         behind[i:] = stream[:-i]
         total += c * (ahead - behind)
-    d = sat16(round_shift(total, 12)).reshape(padded_cycles, SAMPLES_PER_CYCLE)
+    # d is a quarter of the filter output, so a full-scale tone fits 16 bits up to fs/2
+    d = sat16(round_shift(total, 14)).reshape(padded_cycles, SAMPLES_PER_CYCLE)
 
     # skew
-    p = round_shift(skew * d, 15)
+    p = round_shift(skew * d, 13)
     y = sat16(x - p)
     y = np.where(on, y, 0)
 

@@ -86,6 +86,41 @@ def test_symmetric_saturation():
     assert result.out_i.min() >= -32767 and result.out_q.min() >= -32767
 
 
+def test_full_scale_tone_derivative():
+    cycles = 64
+    margin = 4
+    skew = -4096
+    n = np.arange(cycles * model.SAMPLES_PER_CYCLE)
+    tone = np.rint(2047 * np.sin(math.pi / 2 * n)).astype(np.int64)
+    samples = np.zeros((model.LANES, cycles, model.SLOTS), dtype=np.int64)
+    for lane in range(model.LANES):
+        for slot in range(model.SLOTS):
+            samples[lane, :, slot] = tone[lane + 4 * slot::8]
+    corrections = model.Corrections(offset=[0] * 4, gain=[65535] * 4, skew=[skew] * 4)
+
+    for taps in (5, 9, 13):
+        result = model.run(samples, settings=model.Settings(taps=taps, corrections=corrections),
+                           decimate=False)
+        x = result.x.reshape(-1)
+        y = result.y.reshape(-1)
+        assert np.abs(x).max() == 32752, "x must be at full scale"
+
+        # skew product against the unrounded, unsaturated filter output
+        exact = np.zeros(x.size)
+        for i, c in enumerate(model.derivative_coefficients(taps), start=1):
+            exact[i:-i] += c * (x[2 * i:] - x[:-2 * i]) / 4096
+        body = slice(8 * margin, -8 * margin)
+        measured = (x - y)[body]
+        reference = exact[body] * skew / 32768
+        assert np.abs(reference).max() > 32767 * abs(skew) / 32768, "d must exceed 16 bits"
+        assert np.abs(measured - reference).max() <= 1, \
+            f"TAPS {taps}: skew product off by {np.abs(measured - reference).max():.1f} LSB"
+
+        carrier = np.exp(-0.5j * math.pi * n[body])
+        gain = abs(np.sum(measured * carrier)) / abs(np.sum(reference * carrier))
+        assert abs(gain - 1) <= 0.01, f"TAPS {taps}: fundamental of the skew product {100 * (gain - 1):+.1f}%"
+
+
 def test_halfband_centre_and_folding_band():
     for name in ("hb1", "hb2"):
         design = model.COEFFICIENTS["halfband"][name]

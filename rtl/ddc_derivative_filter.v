@@ -66,7 +66,7 @@ module ddc_derivative_filter #(
         input integer taps;
         integer limit;
         begin
-            limit = magnitude_sum(taps) * 65534 + 2048;
+            limit = magnitude_sum(taps) * 65534 + 8192;
             sum_width = 1;
             while (limit > 0) begin
                 limit = limit >>> 1;
@@ -86,7 +86,7 @@ module ddc_derivative_filter #(
         integer bit_position;
         integer digit;
         begin
-            total = 64'd2048;
+            total = 64'd8192;
             for (tap = 1; tap <= (taps - 1) / 2; tap = tap + 1)
                 for (bit_position = 0; bit_position <= MAX_POSITION; bit_position = bit_position + 1) begin
                     digit = csd_digit(derivative_tap(taps, tap), bit_position);
@@ -199,7 +199,7 @@ module ddc_derivative_filter #(
                 partial <= reduced;
             end
 
-            // stage 12: final add, round, saturate
+            // stage 12: final add and round
             wire [WIDTH-1:0] sum_row;
             wire [WIDTH-1:0] carry_row;
 
@@ -213,7 +213,7 @@ module ddc_derivative_filter #(
                 .carry (carry_row)
             );
 
-            // the low 12 bits only carry into the rounded result
+            // the low 14 bits only carry into the rounded result
             /* verilator lint_off UNUSEDSIGNAL */
             wire [WIDTH-1:0] total;
             /* verilator lint_on UNUSEDSIGNAL */
@@ -227,15 +227,20 @@ module ddc_derivative_filter #(
                 .sum      (total)
             );
 
+            // d keeps a quarter of the filter gain, so a full-scale tone never clips it
             wire [15:0] rounded;
 
-            ddc_saturate #(
-                .IN_WIDTH  (WIDTH-12),
-                .OUT_WIDTH (16)
-            ) u_saturate (
-                .value  (total[WIDTH-1:12]),
-                .result (rounded)
-            );
+            if (WIDTH - 14 >= 16) begin : clamp
+                ddc_saturate #(
+                    .IN_WIDTH  (WIDTH-14),
+                    .OUT_WIDTH (16)
+                ) u_saturate (
+                    .value  (total[WIDTH-1:14]),
+                    .result (rounded)
+                );
+            end else begin : extend
+                assign rounded = {{(30-WIDTH){total[WIDTH-1]}}, total[WIDTH-1:14]};
+            end
 
             always @(posedge clk) begin
                 derivative[16*slot +: 16] <= rounded;

@@ -26,17 +26,17 @@ module ddc_skew_correction (
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : lane_slot
             wire [15:0] x = delay_14[16*slot +: 16];
-            wire [16:0] product;
+            wire [17:0] product;
 
-            // p = (skew * d + 2^14) >>> 15
+            // p = (skew * d + 2^12) >>> 13, since d is a quarter of the derivative
             ddc_multiplier #(
                 .A_WIDTH   (16),
                 .A_SIGNED  (1),
                 .B_WIDTH   (16),
                 .B_SIGNED  (1),
-                .ADDEND    (16384),
-                .SHIFT     (15),
-                .OUT_WIDTH (17),
+                .ADDEND    (4096),
+                .SHIFT     (13),
+                .OUT_WIDTH (18),
                 .SATURATE  (0)
             ) u_skew (
                 .clk     (clk),
@@ -47,20 +47,20 @@ module ddc_skew_correction (
             );
 
             // y = sat16(x - p)
-            wire [17:0] difference;
+            wire [18:0] difference;
             wire [15:0] limited;
 
             ddc_prefix_adder #(
-                .WIDTH    (18)
+                .WIDTH    (19)
             ) u_subtract (
-                .a        ({{2{x[15]}}, x}),
-                .b        (~{product[16], product}),
+                .a        ({{3{x[15]}}, x}),
+                .b        (~{product[17], product}),
                 .carry_in (1'b1),
                 .sum      (difference)
             );
 
             ddc_saturate #(
-                .IN_WIDTH  (18),
+                .IN_WIDTH  (19),
                 .OUT_WIDTH (16)
             ) u_saturate (
                 .value  (difference),
