@@ -158,8 +158,9 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        The band table is unchanged.
      - Model test ``test_full_scale_tone_derivative`` (x at 32752, 0.25 of the sample
        rate, TAPS 5, 9 and 13: the skew product within 1 LSB of the unsaturated
-       filter output and its fundamental within 1%). All eleven bench runs at TAPS 5
-       against the regenerated cases.
+       filter output and its fundamental within 1%). All eleven bench runs at TAPS 5,
+       and ``+test=workload`` and ``+test=impulse`` at TAPS 9 and 13, against the
+       regenerated cases. Lane run lane-8 (``runs/lane_derivative_scale.rst``).
    * - C3
      - TAPS 5 saves 2,113 cells (6%) and narrows the 5% skew band from 0.39 to 0.275
        of the sample rate. No tap count reaches the 26,000-cell estimate.

@@ -109,6 +109,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0
      - 4,688
      - ``lane_clock_tree_route.rst``
+   * - lane-8, derivative at a quarter scale
+     - ddc_lane
+     - GDS, sign-off
+     - +4.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,768
+     - ``lane_derivative_scale.rst``
    * - top-1, modules kept
      - fulda_ddc
      - power grid (failed)
