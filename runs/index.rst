@@ -229,3 +229,73 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - 8,891
      - ``top_route.rst``
+   * - top-10, gate copies per region, larger outline
+     - fulda_ddc
+     - placement
+     - +0.8
+     - 0.0
+     - -17.6
+     - n/a
+     - n/a
+     - n/a
+     - ``top_clock_copies.rst``
+   * - top-10, clock tree
+     - fulda_ddc
+     - clock tree
+     - -48.0
+     - -354.2
+     - +3.9
+     - n/a
+     - n/a
+     - n/a
+     - ``top_clock_copies.rst``
+   * - top-10, global route, no repair
+     - fulda_ddc
+     - global route
+     - -409.9
+     - -18,955.3
+     - -48.7
+     - 0
+     - n/a
+     - 8,630.4
+     - ``top_clock_copies.rst``
+   * - top-10, global route, repaired
+     - fulda_ddc
+     - global route
+     - -341.0
+     - -5,142.4
+     - -35.5
+     - 0
+     - n/a
+     - 8,901.1
+     - ``top_clock_copies.rst``
+   * - top-11, lane-8 views, func scan ports bounded
+     - fulda_ddc
+     - placement
+     - +6.5
+     - 0.0
+     - -20.4
+     - n/a
+     - n/a
+     - 8,061.4
+     - ``top_clock_copies.rst``
+   * - top-11, clock tree
+     - fulda_ddc
+     - clock tree
+     - +2.7
+     - 0.0
+     - +6.3
+     - n/a
+     - n/a
+     - 8,624.1
+     - ``top_clock_copies.rst``
+   * - top-11, global route, repaired
+     - fulda_ddc
+     - global route
+     - -135.6
+     - -851.1
+     - -14.0
+     - 0
+     - n/a
+     - 8,996.3
+     - ``top_clock_copies.rst``

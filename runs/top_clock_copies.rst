@@ -90,3 +90,52 @@ west edge, the decimator's second half-band sums, and the register read data::
 The decimator path starts on a 306 ps slew at ``held_q[48]`` and loses 347 ps in one
 buffer and its wire. The global route stage therefore repairs on its own parasitics
 before the database is written.
+
+Run top-11
+----------
+
+Run top-11 rebuilt the top from synthesis with three more changes: the lane views of
+run lane-8 (quarter-scale derivative, ``lane_derivative_scale.rst``), the func-mode scan
+ports bounded to one core period in place of port budgets (``fulda_ddc.func.sdc``),
+and the global route stage's repair without a wire length limit, which had kept
+``repair_design`` busy for over 40 minutes in run top-10. Global route with repair
+took 35 minutes (``make top-grt``, four threads).
+
+=================================  ==============  ==============  ==============
+Figure (top-11)                    placement       clock stage     global route
+=================================  ==============  ==============  ==============
+setup WNS, SS                      +6.5 ps         +2.7 ps         -135.6 ps
+setup TNS, SS                      0.0 ps          0.0 ps          -851.1 ps
+hold WNS, FF                       -20.4 ps        +6.3 ps         -14.0 ps
+cells                              52,339          57,666          61,115
+cell area                          8,061.4 um2     8,624.1 um2     8,996.3 um2
+hold buffers                                       3,234
+top utilisation (flow)             46.3%           48.2%           49.5%
+SLVT share                         7.9%            7.4%            7.2%
+gate clock pins (SS)                               270.1 - 290.8   249.0 - 300.2
+register group means (SS)                          459.1 - 504.5   438.0 - 529.4
+=================================  ==============  ==============  ==============
+
+Before repair the global route read -353.9 ps and -93.8 ps of hold. After it the worst
+paths are the func-mode scan outputs of lanes 2 and 3 against their one-period bound,
+and the decimator's held samples::
+
+   scan_out[36] (output)                                      888.89  948.34  -59.45
+   u_decimator/part[0].held_q[57]$_SDFF_PP1_/D               1300.07 1374.69  -74.62
+
+The clock balance does not hold to global route. The lane 3 region reaches its pins
+about 25 ps earlier than estimated, and the eleven gate clock pins spread over 51.2 ps
+(``5_1_grt_clock_points.rpt``) against 20.7 ps at the clock stage and the 30 ps rule.
+The pads are chosen on placement parasitics, and a balance on global-route parasitics
+is the next step for the clock stage.
+
+Not finished
+------------
+
+The detailed route of run top-10 reached 3 violations and then stopped in
+``top_route.tcl`` at ``DPL-0050`` (no fillers of the one threshold that the script
+named), before it wrote its database. The route stage now places the fillers of all
+three thresholds ahead of routing, as the lane does. Run top-11's detailed route was
+started with that script and had not finished when this record was written, so the
+ECO round, the GDS, the trunk report and flat timing on routed parasitics, and the
+top's full signoff run are open.

@@ -52,10 +52,13 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/6_eco_antennas.rpt
 
-set fill_vt [lindex [split $::env(TAP_CELL_NAME) _] end]
-filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    string cat $cell _ASAP7_75t_ $fill_vt
-}]
+set fill_cells {}
+foreach threshold {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$threshold
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 write_db $build/6_eco.odb

@@ -5,6 +5,20 @@ set ::clock_tree_built 1
 source flow/scripts/read_design.tcl
 set_propagated_clock [all_clocks]
 
+# filler and decap cells
+# They go in ahead of routing, as in the lane, and each threshold needs its
+# own fillers to continue its implant. With one threshold's fillers after
+# routing, run top-10 stopped at DPL-0050 once its route had finished.
+set fill_cells {}
+foreach threshold {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$threshold
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 # detailed route
 if {![grt::have_routes]} {
     read_guides $build/5_1_grt.guide
@@ -12,13 +26,6 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 
-# filler and decap cells
-set fill_vt [lindex [split $::env(TAP_CELL_NAME) _] end]
-filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    string cat $cell _ASAP7_75t_ $fill_vt
-}]
-check_placement -verbose
-global_connect
 
 # The database is written before extraction, which drops the router's
 # patches from it.

@@ -15,7 +15,7 @@ exchange networks, estimator, decimator, snapshot, AXI4-Lite slave and clock tru
 
 ![fulda_ddc after placement](doc/images/fulda_ddc_placed.png)
 
-The picture shows the placed top (639.41 x 106.65 um): the four SRAMs in facing pairs
+The picture shows the placed top of run top-11 (647.51 x 108.00 um): the four SRAMs in facing pairs
 in the west block, the four lanes, and the `clk_core` trunk corridors (M7 drop at the
 middle of the north edge, M6 arms along the south band). Standard cells are too small
 to draw at this scale. It is written by `make readme-picture` from
@@ -31,10 +31,11 @@ limit of 600. The lane's derivative *d* is now a quarter of the filter output an
 skew product shifts by 13, because a full-scale tone above about 0.15 of the sample rate
 clipped *d* (review row C2). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
-with 26 checks passed on run lane-7 (`runs/signoff_runs.rst`). The top is
-placed, has its clock trunk and routes globally with no overflow (run top-9), but its
-clock balance does not hold with routed parasitics, so its detailed route, GDS and
-full `signoff` run are not made yet. Open items stand in `signoff/pending`, and the
+on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-11 is placed, has
+its clock trunk with a copy of each top clock gate in every region it serves, and
+routes globally with no overflow after repair (`runs/top_clock_copies.rst`). Its
+detailed route, ECO round, GDS and full `signoff` run were not finished in this
+revision, and its gate clock pins spread over 51 ps at global route against 30 ps. Open items stand in `signoff/pending`, and the
 review rows that are still open in `doc/design_review.rst` (C1 and C5). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
@@ -50,41 +51,40 @@ RTL freeze).
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
-8 ps. Lane figures come from `signoff` on run lane-7 (`runs/signoff_runs.rst`,
-`runs/lane_clock_tree_route.rst`),
-top figures from run top-9 (`runs/top_route.rst`), both listed in `runs/index.rst`.
+8 ps. Lane figures come from `signoff` on run lane-8 (`runs/lane_derivative_scale.rst`) unless
+another run is named, top figures from run top-11 (`runs/top_clock_copies.rst`), all
+listed in `runs/index.rst`.
 
 | Target | Limit | ddc_lane | fulda_ddc | Run |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +6.5 ps | -477.4 ps at global route (-4.5 ps placed) | lane-7 sign-off, top-9 |
-| Hold, FF, func | 0 ps | +3.4 ps | -290.9 ps at global route (+4.6 ps at the clock stage) | lane-7 sign-off, top-9 |
-| Setup / hold, shift | 0 ps | +356.2 / +3.4 ps | not run | lane-7 sign-off |
-| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | lane-7 sign-off |
-| Output delay / hold on clk_core | 400 / 30 ps | lane budgets met | in SDC | lane-7 sign-off |
+| Setup, SS, func | 0 ps | +4.3 ps | -135.6 ps at global route after repair (+2.7 ps at the clock stage) | lane-8 sign-off, top-11 |
+| Hold, FF, func | 0 ps | +3.0 ps | -14.0 ps at global route after repair (+6.3 ps at the clock stage) | lane-8 sign-off, top-11 |
+| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | not run | lane-8 sign-off |
+| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | lane-8 sign-off |
+| Output delay / hold on clk_core | 400 / 30 ps | lane budgets met | in SDC | lane-8 sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
-| clk_core insertion | 595 ps | 227.7 ps mean arrival in the lane | 671.4 ps mean at global route | lane-7 sign-off, top-9 |
-| clk_core skew, partition / block | 80 / 100 ps | 26.0 ps | not measured routed | lane-7 sign-off |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | about 220 ps (top gates 210 to 216, lane pins 432 to 437) | lane-6, top-9 clock stage |
+| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | register group means 438.0 to 529.4 ps at global route | lane-8 sign-off, top-11 |
+| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps | not measured routed (group means 91.4 ps apart at global route) | lane-8 sign-off, top-11 |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 20.7 ps at the clock stage, 51.2 ps at global route | lane-6, top-11 |
 | clk_sub insertion / skew | 350 / 80 ps | 142.3 / 5.2 ps | | lane-7 |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare | decimator gate moved with its enable | lane-6, top-8 |
-| SLVT share | at most 32% | 1.7% | 6.5% | lane-7 global route, top-9 clock stage |
-| Utilisation | 54% lane, 52% top | 51.3% | 55.3% of the area outside the lanes and halos (52.1% with the halos) | `scripts/check_utilisation.tcl` on lane-7 and top-9 clock stage |
+| SLVT share | at most 32% | 1.3% | 7.2% | lane-8 (`scripts/check_slvt.tcl`), top-11 global route |
+| Utilisation | 54% lane, 52% top | 52.2% | 52.3% of the area outside the lanes and halos (49.5% with the halos) | `scripts/check_utilisation.tcl` on lane-8 and top-11 global route |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
-| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-7 sign-off |
-| Static IR drop | 1% lane, 2% top (3% total) | 0.25% | not run | lane-7 sign-off |
-| DRC / LVS | clean | 0 / pass | not run | lane-7 sign-off |
+| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-8 sign-off |
+| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | not run | lane-8 sign-off |
+| DRC / LVS | clean | 0 / pass | not run | lane-8 sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 (before the lane-8 RTL) | `signoff run --only mutants` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.8% / 99.6% | `signoff run --only coverage` |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Cells | 26,000 lane, 20,000 top (estimates) | 34,148 routed | 61,431 after the clock stage | lane-7, top-9 |
+| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 61,115 at global route | lane-8, top-11 |
 
-The top's timing at global route comes from its clock balance: the trunk and taps were
-balanced on placement parasitics, and with routed parasitics the decimator's gated
-branches arrive about 300 ps later than that estimate. The next pass balances the trunk
-again on global-route parasitics and shortens the top's gated path so that the eleven
-gate clock pins can meet (`runs/top_route.rst`).
+The top's remaining misses at global route are the func-mode scan outputs of lanes 2
+and 3 against their one-period bound and the decimator's held samples, and its gate
+clock pins, which meet on placement parasitics but not on routed ones. The next pass
+balances the taps on global-route parasitics (`runs/top_clock_copies.rst`).
 
 ## Layout
 
