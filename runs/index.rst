@@ -299,3 +299,13 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - 8,996.3
      - ``top_clock_copies.rst``
+   * - top-11, detailed route
+     - fulda_ddc
+     - detailed route
+     - +167.4 (router's extraction)
+     - 0.0
+     - -46.8
+     - 0
+     - 15
+     - 8,996.3
+     - ``top_clock_copies.rst``

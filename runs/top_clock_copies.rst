@@ -129,13 +129,43 @@ about 25 ps earlier than estimated, and the eleven gate clock pins spread over 5
 The pads are chosen on placement parasitics, and a balance on global-route parasitics
 is the next step for the clock stage.
 
-Not finished
-------------
+Detailed route
+--------------
 
 The detailed route of run top-10 reached 3 violations and then stopped in
 ``top_route.tcl`` at ``DPL-0050`` (no fillers of the one threshold that the script
 named), before it wrote its database. The route stage now places the fillers of all
-three thresholds ahead of routing, as the lane does. Run top-11's detailed route was
-started with that script and had not finished when this record was written, so the
-ECO round, the GDS, the trunk report and flat timing on routed parasitics, and the
-top's full signoff run are open.
+three thresholds ahead of routing, as the lane does.
+
+Run top-11's detailed route (``make top-route``, twelve threads) took about 90
+minutes. It fell from 27,334 violations after the first pass to 3,222 and then to
+between 40 and 66 over the next 30 iterations, and ended with 15
+(``5_route_drc.rpt``). All 15 are of one kind, on M5 wires of the trunk nets that
+carry the double-width rule::
+
+   violation type: Rect Only
+       srcs: net:clk_core_root
+       bbox = (293.1840, 4.0210) - (293.2080, 4.0480) on Layer M5
+
+The rule covers M4 to M7, and the kit allows only plain rectangles on M5, which the
+wide wire's jogs break. The rule belongs on M6 and M7 only, where the trunk runs, and
+the three nets (``clk_core_root``, ``clk_cfg_arm_west``, ``clk_cfg``) need routing again.
+
+With the router's own extraction the routed top reads +167.4 ps of setup at SS and
+-46.8 ps of hold at FF, on the NCO words from ``u_nco`` to the lanes' control copies
+(five endpoints)::
+
+   Startpoint: u_nco/frequency_q[27]$_DFF_P_
+   Endpoint: lane[1].u_control/phase_copy.phase_q[27]$_DFF_P_
+           -46.8   slack (VIOLATED)
+
+The setup figure is 303 ps better than at global route, far more than the usual gap
+between the two estimates, so it is not taken as a result until the sign-off
+extraction confirms it.
+
+Not finished
+------------
+
+The ECO round and the hand-off views were started on this route and had not finished
+when this record was written, so the GDS, the trunk report and flat timing on routed
+parasitics, and the top's full signoff run are open.

@@ -11,9 +11,9 @@ proc centre {name} {
 
 # clk_core trunk, from the pin to the root and along the arms
 set pin_box [[$block findBTerm clk_core] getBBox]
-lassign [centre clk_core_root] root_x root_y
-lassign [centre clk_core_arm_west] west_x
-lassign [centre clk_core_arm_east] east_x
+lassign [centre clk_core_root_buffer] root_x root_y
+lassign [centre clk_core_arm_west_buffer] west_x
+lassign [centre clk_core_arm_east_buffer] east_x
 gui::add_ruler $root_x [ord::dbu_to_microns [$pin_box yMax]] $root_x $root_y "clk_core M7" trunk_drop
 gui::add_ruler $west_x $root_y $root_x $root_y "clk_core M6 west" trunk_west
 gui::add_ruler $root_x $root_y $east_x $root_y "clk_core M6 east" trunk_east

@@ -33,9 +33,10 @@ clipped *d* (review row C2). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
 on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-11 is placed, has
 its clock trunk with a copy of each top clock gate in every region it serves, and
-routes globally with no overflow after repair (`runs/top_clock_copies.rst`). Its
-detailed route, ECO round, GDS and full `signoff` run were not finished in this
-revision, and its gate clock pins spread over 51 ps at global route against 30 ps. Open items stand in `signoff/pending`, and the
+routes globally with no overflow after repair (`runs/top_clock_copies.rst`). It is
+routed in detail with 15 violations on M5 wires of the double-width trunk nets, but its
+ECO round, GDS and full `signoff` run were not finished in this revision, and its gate
+clock pins spread over 51 ps at global route against 30 ps. Open items stand in `signoff/pending`, and the
 review rows that are still open in `doc/design_review.rst` (C1 and C5). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
@@ -73,7 +74,7 @@ listed in `runs/index.rst`.
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
 | Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-8 sign-off |
 | Static IR drop | 1% lane, 2% top (3% total) | 0.27% | not run | lane-8 sign-off |
-| DRC / LVS | clean | 0 / pass | not run | lane-8 sign-off |
+| DRC / LVS | clean | 0 / pass | 15 router violations (Rect Only, M5 trunk wires), LVS not run | lane-8 sign-off, top-11 route |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 (before the lane-8 RTL) | `signoff run --only mutants` |
@@ -101,7 +102,8 @@ balances the taps on global-route parasitics (`runs/top_clock_copies.rst`).
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records, `signoff.csv` with the recorded sign-off figures |
 
-The routed lane is pictured in `doc/images/ddc_lane_routed.png` (run lane-6, written by
+The routed top of run top-11 is pictured in `doc/images/fulda_ddc_routed.png` (written by
+`flow/scripts/top_route_picture.tcl` as `build/fulda_ddc/reports/5_route.png`). The routed lane is pictured in `doc/images/ddc_lane_routed.png` (run lane-6, written by
 `flow/scripts/route_picture.tcl`; lane-7 differs from it by 48 repair buffers).
 
 ## Use
