@@ -163,9 +163,21 @@ The setup figure is 303 ps better than at global route, far more than the usual 
 between the two estimates, so it is not taken as a result until the sign-off
 extraction confirms it.
 
+The clock stage's rule now covers M6 and M7 only, which takes effect from the next
+run of the clock stage.
+
+The first ECO round on this route stopped after repair, in the incremental global
+route over its 963 rerouted nets (334 cells added)::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+It had used the shared layer adjustment of 0.25 instead of the global route stage's
+0.20. The ECO stage now sets 0.20 and lets the detailed router take the congestion
+that is left.
+
 Not finished
 ------------
 
-The ECO round and the hand-off views were started on this route and had not finished
-when this record was written, so the GDS, the trunk report and flat timing on routed
+The second ECO round and the hand-off views were started on this route and had not
+finished when this record was written, so the GDS, the trunk report and flat timing on routed
 parasitics, and the top's full signoff run are open.

@@ -365,7 +365,10 @@ foreach iterm $cfg_sinks {
 lappend taps [list $cfg_tap registers ""]
 
 # trunk rule
-create_ndr -name trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# M5 allows only plain rectangles, which a double-width wire's jogs break
+# (15 Rect Only violations on the trunk nets in run top-11's route), so the
+# rule covers the trunk's own layers, M6 and M7.
+create_ndr -name trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [list $core_net $root_net {*}[dict values $arm_net] $cfg_port_net $cfg_root $cfg_arm] {
     $net setSigType CLOCK
     assign_ndr -ndr trunk -net [$net getName]

@@ -25,6 +25,7 @@ proc cell_state {} {
 # as in the earlier stages.
 remove_fillers
 set before [cell_state]
+set_global_routing_layer_adjustment M2-$top_layer 0.20
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
@@ -48,7 +49,10 @@ dict for {name net} $touched {
     }
 }
 utl::info FLW 80 "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental
+# With the shared 0.25 adjustment the incremental route of run top-11 stopped at
+# GRT-0116 over the rerouted nets. The detailed router takes what congestion
+# is left.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/6_eco_antennas.rpt
 
