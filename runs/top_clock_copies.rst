@@ -175,9 +175,19 @@ It had used the shared layer adjustment of 0.25 instead of the global route stag
 0.20. The ECO stage now sets 0.20 and lets the detailed router take the congestion
 that is left.
 
+The second round added 333 cells and opened 959 nets, and the incremental global
+route then stopped with a segmentation fault::
+
+   Error: checkConnectivity break, net scan_in[47]
+   make: *** [flow/top.mk:131: build/fulda_ddc/6_eco.odb] Segmentation fault
+
+The open net is a scan input that the repair had rebuffered. The incremental router
+fails on the routed top in two ways now (GRT-0228 in run top-9, this fault here), so
+the top's ECO round has to do without it: threshold swaps as in the lane, and new
+buffers with their nets' wires destroyed and routed by the detailed router alone.
+
 Not finished
 ------------
 
-The second ECO round and the hand-off views were started on this route and had not
-finished when this record was written, so the GDS, the trunk report and flat timing on routed
+The ECO round did not finish, and no hand-off views were made from this route, so the GDS, the trunk report and flat timing on routed
 parasitics, and the top's full signoff run are open.
