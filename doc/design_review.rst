@@ -178,9 +178,13 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        neighbours' correlations with it, so the estimator steps gain by 4 LSB and skew
        by up to 96 LSB (0.33 ps) on a partial burst.
      - low
-     - Open. Proposed: sample the enabled set when the burst starts and skip a
-       decision when CTRL.lane_enable changed during the burst or decision.
-     - Bench run to be added with the fix.
+     - Fixed. The estimator skips the decision when ``ctl_enable`` of any lane changes
+       at the lane pins from cycle a-20, the earliest word that reaches the sums, to
+       the update in b+63, so a written decision uses one lane set for its whole
+       burst. The interface states the span under Estimator.
+     - Model test ``test_lane_set_change_skips_decision``. ``+test=disable`` (check
+       ``enable_in_burst``): lane 2 enabled and disabled in mid-burst, and enabled at
+       a-21, a-20, b+63 and b+64.
    * - C6
      - At 44,300 top cells the top's own area is about 34% used, against the 52%
        target. Reaching 52% would shorten the strip to about 573 um (5.4:1), against

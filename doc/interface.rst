@@ -970,15 +970,20 @@ corrections, and a lane outside U keeps its gain and skew. The decision writes t
 correction registers in cycle *b*\ +63 and DECISIONS counts it.
 
 A decision is skipped when, at any time from the first cycle of its burst to cycle
-*b*\ +63, the top was not aligned or an enabled lane showed a gap or an error. A skipped
-decision writes nothing, issues no ``ctl_load`` and is not counted. The next burst
-starts at *b* + 64 + G in both cases.
+*b*\ +63, the top was not aligned or an enabled lane showed a gap or an error. It is
+also skipped when ``ctl_enable`` of any lane changes at the lane pins in a cycle from
+*a*\ -20 to *b*\ +63, whether by a CTRL.lane_enable write with effect in cycles
+*a*\ -21 to *b*\ +62 or by a lost or restored tie. The sums reach back to the word read
+in cycle *a*\ -20 through the derivative filter and the correlations, so a decision
+that is written uses one lane set for every word of its burst. A skipped decision
+writes nothing, issues no ``ctl_load`` and is not counted. The next burst starts at
+*b* + 64 + G in both cases.
 
 When loop_run is cleared during a gap the estimator stops at once. When it is cleared
-during a burst or a decision, that decision completes with its ``ctl_load`` and the
-estimator stops after it. STATUS.busy is high from the first cycle of a burst to the
-cycle of its ``ctl_load``, so firmware that freezes the loop waits for busy to be 0
-before it writes corrections.
+during a burst or a decision, that decision completes with its ``ctl_load``, unless the
+same write changes the lane set, and the estimator stops after it. STATUS.busy is high
+from the first cycle of a burst to the cycle of its ``ctl_load``, so firmware that
+freezes the loop waits for busy to be 0 before it writes corrections.
 
 Snapshot
 --------
@@ -1241,6 +1246,10 @@ Requests that meet
      - The start is not delayed. It restarts the NCO by its own rule.
    * - CLEAR and a new error or gap of the same lane in the same cycle
      - The bit stays set.
+   * - CTRL write that changes the enabled lanes while the loop runs
+     - Every decision whose span (*a*\ -20 to *b*\ +63 at the lane pins) holds the
+       change at the lane pins is skipped (see Estimator). A write that leaves the lane
+       set as it is skips nothing.
    * - CTRL.lane_enable sets a lane whose tie is lost
      - The lane stays disabled and STATUS.unaligned stays set until the next common
        stop and restart of the streams (see Alignment).

@@ -76,7 +76,9 @@ samples. Only one lane then has both neighbours enabled, and one lane cannot ste
 without moving the common level, so the gain and skew of every lane hold. Firmware
 can stop the loop, read every correction and write its own. A decision is skipped when
 the alignment was lost or a gap or error occurred during its burst, so a disturbed
-stream never steps the corrections.
+stream never steps the corrections. It is also skipped when the set of enabled lanes
+changed between the earliest word of its sums and its update, because a lane enabled
+in mid-burst would show about half its power and correlations.
 
 ``model/loop_study.py --taps 5`` runs the bit-accurate lane path and the decision rule
 on a band-limited signal sampled with time skews, at TAPS 5 as built, bursts of

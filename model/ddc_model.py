@@ -20,6 +20,9 @@ NCO_LOAD_LAG = 13
 # and it takes the stage-21 products, which belong to the word read in cycle a-19.
 ACCUMULATOR_LAG = 19
 
+# correction registers written in cycle b+63 for a burst whose last ctl_acc_run is in b
+UPDATE_LAG = 63
+
 OUTPUT_SPAN = (-6, 5)
 PAD_CYCLES = 8
 
@@ -624,6 +627,26 @@ def decide(accumulators, enabled, corrections, steps=None):
             change = (len(usable) * direction[k] - direction_total) * steps.skew
             result.skew[k] = clamp(corrections.skew[k] + change, -SKEW_LIMIT, SKEW_LIMIT)
     return result
+
+
+def decision_lanes(lane_on, run_cycle, length):
+    """Lane set of a burst's decision, or None when a change of the set skips it.
+
+    lane_on[lane][cycle] is the enable of the word read in cycle, as in run(), for a
+    burst with ctl_acc_run high at the pins from run_cycle for length cycles. The sums
+    take the words read from a-20 (a neighbour of the first word) to b-19, and the
+    decision holds its set until b+63. A change of ctl_enable at the pins in any cycle
+    from a-20 to b+63, seen as two different words between a-20 and b+64, skips it.
+    """
+    lane_on = np.asarray(lane_on, dtype=bool)
+    first = run_cycle - ACCUMULATOR_LAG - 1
+    last = run_cycle + length + UPDATE_LAG
+    if first < 0 or last >= lane_on.shape[1]:
+        raise ValueError("decision span outside the run")
+    span = lane_on[:, first:last + 1]
+    if np.any(span != span[:, :1]):
+        return None
+    return [bool(value) for value in span[:, 0]]
 
 
 # register map

@@ -295,6 +295,48 @@ def test_estimator_rules():
     assert result.offset == [1, 2047, -1, -2047]
 
 
+def test_lane_set_change_skips_decision():
+    run_cycle, length = 40, 64
+    last = run_cycle + length - 1
+    cycles = last + model.UPDATE_LAG + 12
+    rng = np.random.default_rng(11)
+    samples = rng.integers(-1500, 1500, size=(model.LANES, cycles, model.SLOTS))
+    start = model.Corrections(skew=[3000, -2000, 1500, -1000])
+    for taps in (5, 13):
+        settings = model.Settings(taps=taps, corrections=start)
+
+        def sums(first_on=None, last_on=None):
+            lane_on = np.ones((model.LANES, cycles), dtype=bool)
+            if first_on is not None:
+                lane_on[2, :first_on] = False
+            if last_on is not None:
+                lane_on[2, last_on + 1:] = False
+            result = model.run(samples, settings=settings, lane_on=lane_on, decimate=False)
+            return result.burst_accumulators(run_cycle, length), model.decision_lanes(lane_on, run_cycle, length)
+
+        full, lanes = sums()
+        assert lanes == [True] * 4
+
+        # lane 2 enabled in mid-burst sums half its power, which would step its gain up
+        partial, lanes = sums(first_on=run_cycle + length // 2)
+        assert lanes is None
+        stepped = model.decide(partial, [1, 1, 1, 1], start, model.Steps(1, 4, 16))
+        assert stepped.gain[2] > start.gain[2], taps
+
+        # ctl_enable rising at the pins in a-21 gives the sums of a lane on throughout, and
+        # in a-20 it does not, so the span starts at a-20
+        early, lanes = sums(first_on=run_cycle - 20)
+        assert early == full and lanes == [True] * 4, taps
+        late, lanes = sums(first_on=run_cycle - 19)
+        assert late != full and lanes is None, taps
+
+        # a fall at the pins in b+63 is still inside the span, one in b+64 is not
+        _, lanes = sums(last_on=last + 63)
+        assert lanes is None
+        after, lanes = sums(last_on=last + 64)
+        assert after == full and lanes == [True] * 4
+
+
 def settle_common(raw, name, steps, decisions=24):
     """Decisions on burst sums of lanes whose analog offset or gain moves in phases.
 

@@ -119,7 +119,30 @@ module ddc_estimator (
         end
     end
 
-    // a gap, an error or a lost alignment from the burst to the update skips the decision
+    // the sums of a burst depend on words read from 20 cycles before ctl_acc_run reaches
+    // the lane pins, so a change of the lane set up to 19 cycles before start_burst also
+    // skips its decision
+    reg [3:0] lanes_before_q;
+    reg [4:0] change_age_q;
+
+    wire lane_change = |(lane_enable ^ lanes_before_q);
+    wire recent_change = lane_change | (|change_age_q);
+
+    always @(posedge clk) begin
+        lanes_before_q <= lane_enable;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            change_age_q <= 5'd0;
+        else if (lane_change)
+            change_age_q <= 5'd19;
+        else if (|change_age_q)
+            change_age_q <= change_age_q - 5'd1;
+    end
+
+    // a gap, an error, a lost alignment or a new lane set from the burst to the update
+    // skips the decision
     always @(posedge clk) begin
         if (rst) begin
             release_q <= 1'b0;
@@ -128,8 +151,8 @@ module ddc_estimator (
         end else begin
             release_q <= last_step;
             if (start_burst)
-                spoiled_q <= 1'b0;
-            else if (status_bad & (acc_run_q | deciding))
+                spoiled_q <= recent_change;
+            else if ((status_bad | lane_change) & (acc_run_q | deciding))
                 spoiled_q <= 1'b1;
             busy_q <= acc_run_q | deciding | release_q;
         end
@@ -743,7 +766,7 @@ module ddc_estimator (
     assign acc_select = select_q;
     assign acc_value = acc_q;
     assign gate_enable = deciding;
-    assign update = last_step & ~spoiled_q & ~(status_bad);
+    assign update = last_step & ~spoiled_q & ~status_bad & ~lane_change;
     assign busy = busy_q;
 
 endmodule

@@ -1725,6 +1725,78 @@ module fulda_ddc_tb;
     end
   endtask
 
+  // lane 2 switched while the loop runs, with ctl_enable changing at the lane pins in cycle
+  // a+offset of a burst (a and b: first and last ctl_acc_run cycle at the pins). only a change
+  // in cycles a-20 to b+63 skips the decision.
+  task automatic switch_in_burst(input bit enable, input integer gap, input integer log2len, input integer offset,
+                                 input string what);
+    integer first;
+    integer last;
+    integer target;
+    integer latency;
+    integer pin_cycle;
+    integer decisions;
+    integer expected;
+    integer seen;
+    integer waited;
+    bit skipped;
+    reg [31:0] before_ctrl;
+    reg [31:0] after_ctrl;
+    reg [31:0] status;
+    reg [31:0] value;
+    reg [383:0] held;
+    reg [383:0] now;
+    begin
+      before_ctrl = enable ? case_config[CFG_CTRL] & ~32'h4 : case_config[CFG_CTRL];
+      after_ctrl = enable ? case_config[CFG_CTRL] : case_config[CFG_CTRL] & ~32'h4;
+      write_reg(REG_CTRL, before_ctrl);
+      write_reg(REG_BURST, gap << 16 | log2len);
+      read_corrections(held);
+      read_reg(REG_DECISIONS, value);
+      decisions = value[15:0];
+
+      write_reg(REG_CTRL, before_ctrl | LOOP_RUN);
+      latency = axi_accept_cycle - axi_start_cycle;
+      first = axi_accept_cycle + WRITE_EFFECT + 1 + gap;
+      last = first + (1 << log2len) - 1;
+      target = first + offset;
+      while (core_cycle < target - PIN_DELAY - WRITE_EFFECT - latency - 2) cfg_wait(1);
+      write_reg(REG_CTRL, after_ctrl | LOOP_RUN);
+      pin_cycle = axi_accept_cycle + WRITE_EFFECT + PIN_DELAY;
+      if (pin_cycle != target)
+        report_error($sformatf("%s: ctl_enable changed %0d cycles after a, the bench aimed at %0d", what,
+                               pin_cycle - first, offset));
+      skipped = pin_cycle >= first - 20 && pin_cycle <= last + 63;
+
+      // the decision is written in b+63 and the next one in b+G+L+126
+      while (core_cycle < last + 66) core_wait(1);
+      read_reg(REG_DECISIONS, value);
+      seen = value[15:0];
+      expected = skipped ? decisions : decisions + 1;
+      if (value[15:0] != expected[15:0])
+        check_fail("enable_in_burst", $sformatf("%s: ctl_enable changed %0d cycles after a, DECISIONS went from %0d to %0d, expected %0d",
+                                                what, pin_cycle - first, decisions, value[15:0], expected));
+      if (skipped) begin
+        read_corrections(now);
+        if (now !== held)
+          check_fail("enable_in_burst", $sformatf("%s: a skipped decision wrote the corrections", what));
+        read_reg(REG_DECISIONS, value);
+        if (value[15:0] != seen)
+          report_error($sformatf("%s: the next decision came before the corrections were read", what));
+      end
+      wait_decisions(expected + 1, 4000, 16, {what, ", next burst"});
+
+      write_reg(REG_CTRL, after_ctrl);
+      waited = 0;
+      read_status(status);
+      while (status[18] && waited < 200) begin
+        read_status(status);
+        waited = waited + 1;
+      end
+      if (status[18]) report_error({what, ": the estimator stayed busy after loop_run was cleared"});
+    end
+  endtask
+
   task automatic test_disable;
     integer fall;
     integer rise;
@@ -1803,6 +1875,14 @@ module fulda_ddc_tb;
       if (out_low_cycles != low_cycles)
         report_error($sformatf("disable: out_valid was low for %0d cycles while the loop ran", out_low_cycles - low_cycles));
       write_reg(REG_CTRL, case_config[CFG_CTRL]);
+
+      // lane set changed in a burst, at and around the edges of the skip window
+      switch_in_burst(1'b1, 64, 8, 128, "lane 2 enabled in mid-burst");
+      switch_in_burst(1'b0, 64, 8, 128, "lane 2 disabled in mid-burst");
+      switch_in_burst(1'b1, 129, 4, -21, "lane 2 enabled in a-21");
+      switch_in_burst(1'b1, 128, 4, -20, "lane 2 enabled in a-20");
+      switch_in_burst(1'b1, 128, 4, 15 + 63, "lane 2 enabled in b+63");
+      switch_in_burst(1'b1, 129, 4, 15 + 64, "lane 2 enabled in b+64");
 
       phase_across_disable();
     end

@@ -27,13 +27,15 @@ The design is **not signed off**. Its RTL is frozen at commit `fab76c4`; later R
 changes need a reason from a report, a review or a failing test. Since the freeze the
 top's `scan_in` and `scan_out` have one more bit (56), for a fifteenth top `clk_core`
 chain: run top-9 stitched 615 flops into each of fourteen (`FLW-0065`), over the
-limit of 600. The lane partition is
+limit of 600. The estimator now also skips a decision when the lane set changes from 20
+cycles before its burst to its update, because a lane enabled in mid-burst stepped gain
+and skew on partial sums (review row C5). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
 with 26 checks passed on run lane-7 (`runs/signoff_runs.rst`). The top is
 placed, has its clock trunk and routes globally with no overflow (run top-9), but its
 clock balance does not hold with routed parasitics, so its detailed route, GDS and
 full `signoff` run are not made yet. Open items stand in `signoff/pending`, and the
-review rows that are still open in `doc/design_review.rst` (C1, C2 and C5). The SRAM
+review rows that are still open in `doc/design_review.rst` (C1 and C2). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
 The lane is built with TAPS 5. The first synthesis gave 34,371 cells at TAPS 9 and
