@@ -29,7 +29,9 @@ top's `scan_in` and `scan_out` have one more bit (56), for a fifteenth top `clk_
 chain: run top-9 stitched 615 flops into each of fourteen (`FLW-0065`), over the
 limit of 600. The lane's derivative *d* is now a quarter of the filter output and the
 skew product shifts by 13, because a full-scale tone above about 0.15 of the sample rate
-clipped *d* (review row C2). The lane partition is
+clipped *d* (review row C2). The estimator now also skips a decision when the lane set
+changes from 20 cycles before its burst to its update, because a lane enabled in
+mid-burst stepped gain and skew on partial sums (review row C5). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
 on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-11 is placed, has
 its clock trunk with a copy of each top clock gate in every region it serves, and
@@ -37,7 +39,7 @@ routes globally with no overflow after repair (`runs/top_clock_copies.rst`). It 
 routed in detail with 15 violations on M5 wires of the double-width trunk nets, but its
 ECO round, GDS and full `signoff` run were not finished in this revision, and its gate
 clock pins spread over 51 ps at global route against 30 ps. Open items stand in `signoff/pending`, and the
-review rows that are still open in `doc/design_review.rst` (C1 and C5). The SRAM
+review rows that are still open in `doc/design_review.rst` (C1). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
 The lane is built with TAPS 5. The first synthesis gave 34,371 cells at TAPS 9 and
