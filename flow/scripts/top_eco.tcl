@@ -4,70 +4,314 @@ set input $::env(FLOW_DIR)/5_route.odb
 set ::clock_tree_built 1
 source flow/scripts/read_design.tcl
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
 
+# extracted parasitics of the routed top, each corner read on its own
+# (extract_parasitics in the session annotated one corner only: run top-11's
+# route report read +167.4 ps of setup, which its SPEF read per corner put at
+# 33 failing endpoints)
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
 set stage 6_eco_before
 source flow/scripts/top_routed_report.tcl
+source flow/scripts/top_clock_points.tcl
+report_clock_points $build/reports/6_eco_before_clock_points.rpt
 
-proc cell_state {} {
-    set state [dict create]
+# ECO by threshold swap
+# A cell keeps its footprint and pins when only its threshold changes, so the
+# routed wires and the extracted parasitics stay valid and no net is routed
+# again (the incremental global route of run top-11 failed on the routed
+# top). Flops, clock gates, the lanes and the memories keep their cells.
+set swapped [dict create clock 0 setup 0 hold 0]
+
+proc threshold_of {master} {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { return $vt }
+    return ""
+}
+
+proc swap_threshold {inst vt} {
+    set master [get_property $inst ref_name]
+    set now [threshold_of $master]
+    if {$now eq "" || $now eq $vt} { return 0 }
+    if {[string match SDF* $master] || [string match ICG* $master] || [string match DFF* $master]} { return 0 }
+    regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_$vt target
+    set cell [get_lib_cells -quiet */$target]
+    if {![llength $cell]} { return 0 }
+    replace_cell $inst [lindex $cell 0]
+    return 1
+}
+
+proc worst_pin_slack {inst kind} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin $kind]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# 1. regional gate clock pins
+# The eleven gate clock pins (the top's gate copies and the lanes' clk_core
+# pins) are to lie within 30 ps at the slow corner. The cells that serve a
+# single pin (its tap buffer and pads) are moved to SLVT where the pin is
+# late and to RVT where it is early, one cell a round, until the pins lie
+# within 24 ps or no cell is left to swap.
+proc gate_pin_iterms {} {
+    set iterms {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set master [[$inst getMaster] getName]
+        if {$master eq "ddc_lane"} {
+            lappend iterms [$inst findITerm clk_core]
+        } elseif {[string match ICG* $master]} {
+            lappend iterms [$inst findITerm CLK]
+        }
     }
-    return $state
+    return $iterms
 }
 
-# repair round
-# Only new, resized and moved cells lose their wires. The rest of the routing
-# stays, and detailed_route completes the open nets. The test pins are freed
-# as in the earlier stages.
-remove_fillers
-set before [cell_state]
-set_global_routing_layer_adjustment M2-$top_layer 0.20
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-set after [cell_state]
-set touched {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
+# The buffers between a pin and the first net with more than one load.
+proc single_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$driver eq "" || $loads != 1} break
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        lappend chain [get_cells [$driver getName]]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc gate_pin_times {} {
+    sta::worst_slack -max
+    set times {}
+    foreach iterm [gate_pin_iterms] {
+        lappend times [list $iterm [points_arrival_ps [points_sta_pin $iterm]]]
+    }
+    return [lsort -real -index 1 $times]
+}
+
+for {set round 0} {$round < 24} {incr round} {
+    set times [gate_pin_times]
+    lassign [lindex $times 0] early_pin early
+    lassign [lindex $times end] late_pin late
+    utl::info FLW 82 [format "gate pins round %d: %.1f to %.1f ps" $round $early $late]
+    if {$late - $early <= 24.0} break
+    set changed 0
+    foreach cell [single_chain $late_pin] {
+        if {[swap_threshold $cell SL]} { set changed 1; break }
+    }
+    if {!$changed} {
+        foreach cell [single_chain $early_pin] {
+            if {[swap_threshold $cell R]} { set changed 1; break }
+        }
+    }
+    if {!$changed} break
+    dict incr swapped clock
+}
+
+# 2. setup and hold
+# A cell on a failing setup path goes to SLVT unless its hold slack is under
+# 10 ps; a cell on a failing hold path goes to RVT unless its setup slack is
+# under 30 ps. Clock cells are left alone here.
+# The clock cells are found from the clock ports through buffers, inverters
+# and gates.
+proc clock_cell_names {} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[string match clk_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $names [$inst getName]]} continue
+            dict set names [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $names
+}
+set clock_cells [clock_cell_names]
+utl::info FLW 85 "[dict size $clock_cells] clock cells"
+proc is_clock_cell {inst} {
+    global clock_cells
+    return [dict exists $clock_cells [get_full_name $inst]]
+}
+
+# The cells of all failing paths are collected before any is swapped, since
+# a swap invalidates the paths that STA returned.
+proc path_cells {path_ends} {
+    set cells [dict create]
+    foreach path_end $path_ends {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$pin instance]
+            if {$inst eq "NULL" || [is_clock_cell $inst]} continue
+            dict set cells [get_full_name $inst] $inst
+        }
+    }
+    return [dict values $cells]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 0 ps"
+    set candidates {}
+    foreach inst [path_cells $failing] {
+        set hold [worst_pin_slack $inst slack_min]
+        if {$hold ne "" && $hold < 10.0} continue
+        lappend candidates $inst
+    }
+    foreach inst $candidates {
+        if {[swap_threshold $inst SL]} { dict incr swapped setup; set changed 1 }
+    }
+    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    utl::info FLW 83 "round $round: [llength $failing] hold endpoints below 0 ps"
+    set candidates {}
+    foreach inst [path_cells $failing] {
+        set setup [worst_pin_slack $inst slack_max]
+        if {$setup ne "" && $setup < 30.0} continue
+        lappend candidates $inst
+    }
+    foreach inst $candidates {
+        if {[swap_threshold $inst R]} { dict incr swapped hold; set changed 1 }
+    }
+    if {!$changed} break
+}
+utl::info FLW 84 [format "threshold swaps: %d clock, %d setup, %d hold" \
+    [dict get $swapped clock] [dict get $swapped setup] [dict get $swapped hold]]
+
+# 3. hold by delay buffers
+# What threshold swaps leave of hold gets a buffer ahead of the endpoint, where
+# the endpoint's setup slack takes it. Only the new buffers are placed: every
+# other cell is locked around the legalisation. The nets whose pins changed
+# lose their wires, a new net gets route guides over its pins' box on M2 and
+# M3, and the detailed router completes them on the routed top.
+set hold_buffer BUFx2_ASAP7_75t_R
+set touched [dict create]
+set inserted 0
+proc endpoint_setup_ps {pin} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} { return 1e9 }
+    return $slack
+}
+for {set round 0} {$round < 3} {incr round} {
+    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    utl::info FLW 88 "buffer round $round: [llength $failing] hold endpoints below 0 ps"
+    set pins {}
+    foreach path_end $failing {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port]} continue
+        if {[endpoint_setup_ps $pin] < 60.0} {
+            utl::warn FLW 89 "hold endpoint [get_full_name $pin] keeps its miss: setup slack under 60 ps"
+            continue
+        }
+        lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
+        set box [[$iterm getInst] getBBox]
+        set name eco_hold_$inserted
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name $name -net_name ${name}_net
+        dict set touched ${name}_net 1
+        incr inserted
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 80 "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-# With the shared 0.25 adjustment the incremental route of run top-11 stopped at
-# GRT-0116 over the rerouted nets. The detailed router takes what congestion
-# is left.
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/6_eco_antennas.rpt
+utl::info FLW 90 "$inserted hold buffers inserted"
 
-set fill_cells {}
-foreach threshold {L R SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${size}_ASAP7_75t_$threshold
+if {$inserted} {
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match eco_hold_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set gcell [ord::microns_to_dbu 4.32]
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {[llength [$net getGuides]]} continue
+        set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+        foreach iterm [$net getITerms] {
+            set b [[$iterm getInst] getBBox]
+            set x0 [expr {min($x0, [$b xMin])}]; set y0 [expr {min($y0, [$b yMin])}]
+            set x1 [expr {max($x1, [$b xMax])}]; set y1 [expr {max($y1, [$b yMax])}]
+        }
+        foreach layer {M2 M3} {
+            set rect [odb::Rect]
+            $rect init [expr {int($x0) - $gcell}] [expr {int($y0) - $gcell}] [expr {int($x1) + $gcell}] [expr {int($y1) + $gcell}]
+            set tech_layer [$tech findLayer $layer]
+            odb::dbGuide_create $net $tech_layer $tech_layer $rect 0
+        }
+    }
+    utl::info FLW 91 "[dict size $touched] nets routed again"
+    detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+    check_antennas -report_file $build/reports/6_eco_antennas.rpt
+
+    set fill_cells {}
+    foreach threshold {L R SL} {
+        foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${size}_ASAP7_75t_$threshold
+        }
+    }
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
 }
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+
 write_db $build/6_eco.odb
 
-extract_parasitics -ext_model_file $rules
+# The routed nets changed, so the parasitics are extracted again, each corner
+# read on its own.
+if {$inserted} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/6_eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/6_eco.spef
+    }
+}
+
 set stage 6_eco
 source flow/scripts/top_routed_report.tcl
 source flow/scripts/top_report.tcl
+report_clock_points $build/reports/6_eco_clock_points.rpt
+report_clock_skew > $build/reports/6_eco_skew.rpt

@@ -15,6 +15,9 @@ write_verilog $build/final.v
 # fast corner alike.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
 
 set stage final
 source flow/scripts/top_routed_report.tcl

@@ -31,7 +31,14 @@ check_antennas -report_file $build/reports/5_route_antennas.rpt
 # patches from it.
 write_db $build/5_route.odb
 
+# The extraction annotates one corner only in the session (run top-11's
+# report read +167.4 ps of setup on it), so its SPEF is written and read back
+# for each corner, as in the ECO and the final stage.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
 set stage 5_route
 source flow/scripts/top_routed_report.tcl
 source flow/scripts/top_report.tcl
