@@ -60,6 +60,11 @@ scheme = "other"
 from = ["rst_sub0_n", "rst_sub1_n", "rst_sub2_n", "rst_sub3_n"]
 reason = "each sub-converter reset goes straight to its lane, which releases it through its own reset synchroniser"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0 and synthesis ties it low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]

@@ -202,71 +202,171 @@ for {set round 0} {$round < 6} {incr round} {
 utl::info FLW 84 [format "threshold swaps: %d clock, %d setup, %d hold" \
     [dict get $swapped clock] [dict get $swapped setup] [dict get $swapped hold]]
 
-# 3. hold by delay buffers
-# What threshold swaps leave of hold gets a buffer ahead of the endpoint, where
-# the endpoint's setup slack takes it. Only the new buffers are placed: every
-# other cell is locked around the legalisation. The nets whose pins changed
-# lose their wires, a new net gets route guides over its pins' box on M2 and
-# M3, and the detailed router completes them on the routed top.
+# 3. cells added on the routed top
+# Threshold swaps leave what needs new cells: ports with no buffer, slew and
+# load misses, hold misses in the functional mode and at the scan inputs in
+# the shift mode. The new cells are placed with every other cell locked
+# around the legalisation. The nets whose cells changed lose their wires, a
+# net with no route guide gets guides over its pins' box, and the detailed
+# router completes them on the routed top.
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+set before [cell_state]
 set hold_buffer BUFx2_ASAP7_75t_R
-set touched [dict create]
-set inserted 0
+set eco_count 0
+
+# A chain of count buffers ahead of a load pin, placed at the load.
+proc buffer_ahead {pin count} {
+    global hold_buffer eco_count
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_hold_$eco_count -net_name eco_hold_${eco_count}_net
+        incr eco_count
+    }
+}
+
+# 3a. ports
+# Every port meets a buffer first (run top-11 left 19 scan inputs straight on
+# their first flops after repair).
+set port_buffers 0
+foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[string match clk_* $name]} continue
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net eq "NULL"} continue
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
+    }
+    if {$plain} continue
+    set bterm [sta::sta_to_db_port $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+        utl::error FLW 95 "no timing net for port $name"
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $sta_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_port_$port_buffers -net_name eco_port_${port_buffers}_net
+    incr port_buffers
+}
+utl::info FLW 92 "$port_buffers input ports given a buffer"
+
+# 3b. slew and load, on the extracted parasitics
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# 3c. functional hold
 proc endpoint_setup_ps {pin} {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} { return 1e9 }
     return $slack
 }
-for {set round 0} {$round < 3} {incr round} {
-    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
-    utl::info FLW 88 "buffer round $round: [llength $failing] hold endpoints below 0 ps"
-    set pins {}
-    foreach path_end $failing {
-        set pin [get_property $path_end endpoint]
-        if {[get_property $pin is_port]} continue
-        if {[endpoint_setup_ps $pin] < 60.0} {
-            utl::warn FLW 89 "hold endpoint [get_full_name $pin] keeps its miss: setup slack under 60 ps"
-            continue
+proc repair_hold_by_buffers {label paths_command} {
+    set inserted 0
+    for {set round 0} {$round < 3} {incr round} {
+        set failing [{*}$paths_command]
+        utl::info FLW 88 "$label round $round: [llength $failing] hold endpoints below 0 ps"
+        # The endpoints are read off the paths before any other query, since
+        # a timing update frees the paths.
+        set ends {}
+        foreach path_end $failing {
+            lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
         }
-        lappend pins $pin
+        set repairs {}
+        foreach end $ends {
+            lassign $end pin slack
+            if {[get_property $pin is_port]} continue
+            if {[endpoint_setup_ps $pin] < 60.0} {
+                utl::warn FLW 89 "hold endpoint [get_full_name $pin] keeps its miss: setup slack under 60 ps"
+                continue
+            }
+            # about 9 ps a buffer at FF
+            lappend repairs [list $pin [expr {int(ceil(-$slack / 9.0))}]]
+        }
+        if {![llength $repairs]} break
+        foreach repair $repairs {
+            buffer_ahead {*}$repair
+            incr inserted [lindex $repair 1]
+        }
     }
-    if {![llength $pins]} break
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
+    return $inserted
+}
+set functional_hold [repair_hold_by_buffers "functional hold" \
+    {find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1}]
+utl::info FLW 90 "$functional_hold functional hold buffers inserted"
+
+# 3d. shift-mode hold at the scan inputs
+# The flow's SDC bounds scan_in without a hold check. The shift mode drives it
+# with no minimum delay against the clock at the registers' mean arrival, so
+# a scan input that reaches its first flop quickly misses hold there (run
+# top-11: 15 endpoints, -87.9 ps at SS). That mode's input delays and case
+# analysis are set for this round and taken back after it.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+for {set chain 0} {$chain < 56} {incr chain} {
+    if {$chain == 54} {
+        set reference [at_mean_arrival clk_cfg]
+    } elseif {$chain < 40 && $chain % 10 == 0} {
+        set reference [at_mean_arrival clk_sub[expr {$chain / 10}]]
+    } else {
+        set reference [at_mean_arrival clk_core]
+    }
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+}
+set scan_hold [repair_hold_by_buffers "shift hold" \
+    [list find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max 0 -group_path_count 500 -endpoint_path_count 1]]
+utl::info FLW 93 "$scan_hold shift-mode hold buffers inserted at the scan inputs"
+unset_input_delay -min [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set after [cell_state]
+set added [expr {[dict size $after] - [dict size $before]}]
+set touched [dict create]
+set block [ord::get_db_block]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        dict set touched [$net getName] 1
-        set box [[$iterm getInst] getBBox]
-        set name eco_hold_$inserted
-        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name $name -net_name ${name}_net
-        dict set touched ${name}_net 1
-        incr inserted
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
     }
 }
-utl::info FLW 90 "$inserted hold buffers inserted"
+utl::info FLW 91 "eco: $added cells added, [dict size $touched] nets to route again"
 
-if {$inserted} {
+if {[dict size $touched]} {
     remove_fillers
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
+                && [dict get $before [$inst getName]] eq [dict get $after [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match eco_hold_* [$inst getName]]} { $inst setPlacementStatus PLACED }
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
+    # Guides on M2 and M3 serve a short net. A net longer than 20 um gets M4
+    # and M5 as well, so that it does not cross the strip on the lower layers.
     set tech [ord::get_db_tech]
-    set block [ord::get_db_block]
     set gcell [ord::microns_to_dbu 4.32]
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+    set guided 0
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         if {[llength [$net getGuides]]} continue
@@ -276,14 +376,24 @@ if {$inserted} {
             set x0 [expr {min($x0, [$b xMin])}]; set y0 [expr {min($y0, [$b yMin])}]
             set x1 [expr {max($x1, [$b xMax])}]; set y1 [expr {max($y1, [$b yMax])}]
         }
-        foreach layer {M2 M3} {
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set b [$bpin getBBox]
+                set x0 [expr {min($x0, [$b xMin])}]; set y0 [expr {min($y0, [$b yMin])}]
+                set x1 [expr {max($x1, [$b xMax])}]; set y1 [expr {max($y1, [$b yMax])}]
+            }
+        }
+        set layers {M2 M3}
+        if {$x1 - $x0 + $y1 - $y0 > [ord::microns_to_dbu 20]} { lappend layers M4 M5 }
+        foreach layer $layers {
             set rect [odb::Rect]
             $rect init [expr {int($x0) - $gcell}] [expr {int($y0) - $gcell}] [expr {int($x1) + $gcell}] [expr {int($y1) + $gcell}]
             set tech_layer [$tech findLayer $layer]
             odb::dbGuide_create $net $tech_layer $tech_layer $rect 0
         }
+        incr guided
     }
-    utl::info FLW 91 "[dict size $touched] nets routed again"
+    utl::info FLW 94 "$guided new nets given route guides"
     detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
     check_antennas -report_file $build/reports/6_eco_antennas.rpt
 
@@ -302,7 +412,7 @@ write_db $build/6_eco.odb
 
 # The routed nets changed, so the parasitics are extracted again, each corner
 # read on its own.
-if {$inserted} {
+if {[dict size $touched]} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $build/6_eco.spef
     foreach corner $corners {

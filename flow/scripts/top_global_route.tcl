@@ -39,53 +39,37 @@ source flow/scripts/top_routed_report.tcl
 # at this size, so only slew and load get their margins.
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
-
-# The chains of lanes 2 and 3 cross about 600 um of the strip to the west
-# edge. In run top-11 their nets kept repeaters 150 to 200 um apart, and with
-# the routed parasitics of both corners a stage took up to 201 ps at SS, so
-# that scan_out missed its one-period bound by 111.8 ps. The nets between the
-# scan ports and the lanes' scan pins are buffered here to a wire length of
-# 80 um, every other net held out of that pass.
-proc scan_path_nets {} {
-    set nets [dict create]
-    set block [ord::get_db_block]
-    set front {}
-    foreach bterm [$block getBTerms] {
-        if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-            if {[$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
-        }
-    }
-    while {[llength $front]} {
-        set net [lindex $front end]
-        set front [lrange $front 0 end-1]
-        if {[dict exists $nets [$net getName]]} continue
-        dict set nets [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            foreach other [$inst getITerms] {
-                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} { lappend front [$other getNet] }
-            }
-        }
-    }
-    return [dict keys $nets]
-}
-set scan_nets [get_nets -quiet [scan_path_nets]]
-utl::info FLW 86 "[llength $scan_nets] nets between the scan ports and the lanes"
-if {[llength $scan_nets] < 112} {
-    utl::error FLW 87 "only [llength $scan_nets] nets found between the 112 scan ports and the lanes"
-}
-set_dont_touch [get_nets *]
-unset_dont_touch $scan_nets
-repair_design -max_wire_length 80
-unset_dont_touch [get_nets *]
-
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# second round
+# The first round's new cells move in legalisation and their nets are routed
+# only at its end: run top-12 ended that round at -80.4 ps of setup, +5.1 ps of
+# hold and no slew miss on its estimates, and read -180.2 ps, -41.0 ps and 166
+# slew misses on the routes that followed. A second round repairs on those
+# routes. Neither round removes buffers, since nets left unbuffered by removal
+# were among the slew misses.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+# In run top-13 the second round's incremental route ended with congestion
+# (GRT-0116) and stopped the stage. What overflow it leaves is reported and
+# left to the detailed router.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+set repaired_report $build/reports/5_1_congestion_repaired.rpt
+if {[file exists $repaired_report]} {
+    set overflow_lines [llength [regexp -all -inline {violation type} [read [open $repaired_report]]]]
+    utl::warn FLW 96 "$overflow_lines congested gcells left after the second repair round"
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 

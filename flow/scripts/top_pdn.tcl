@@ -53,7 +53,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # lanes: supply pins on M5, joined by the M6 straps
-define_pdn_grid -name lane -macro -cells ddc_lane -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# The lanes' bottom edge is 1.05 um above the VSS rail of the south band's top
+# row. With a halo of 1.0 um there, the core's M5 straps stopped above that rail
+# and left it without vias along the four lanes: run top-11 read 419 mV (59.8%)
+# of VSS drop on it. A halo of 0.5 um below the lanes gives it 340 vias.
+define_pdn_grid -name lane -macro -cells ddc_lane -voltage_domains CORE -halo {1.0 0.5 1.0 1.0}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 pdngen
