@@ -309,3 +309,103 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 15
      - 8,996.3
      - ``top_clock_copies.rst``
+   * - top-11, detailed route, SPEF per corner
+     - fulda_ddc
+     - detailed route
+     - -111.8
+     - -1,274.9
+     - -14.6
+     - 0
+     - 15
+     - 8,996.3
+     - ``top_routed_eco.rst``
+   * - top-11, ECO (swaps, 39 hold buffers)
+     - fulda_ddc
+     - ECO
+     - -109.8
+     - -334.4
+     - +0.1
+     - n/a
+     - 3
+     - 8,999.1
+     - ``top_routed_eco.rst``
+   * - top-12, C5 RTL, clock tree
+     - fulda_ddc
+     - clock tree
+     - -5.7
+     - -20.5
+     - +3.9
+     - n/a
+     - n/a
+     - 8,645.9
+     - ``top_routed_eco.rst``
+   * - top-12, global route, one repair round
+     - fulda_ddc
+     - global route
+     - -180.2
+     - -1,173.4
+     - -41.0
+     - 0
+     - n/a
+     - 8,938.0
+     - ``top_routed_eco.rst``
+   * - top-13, grid halo, scan_out bound, placement
+     - fulda_ddc
+     - placement
+     - +34.5
+     - 0.0
+     - -20.3
+     - n/a
+     - n/a
+     - 8,034.8
+     - ``top_routed_eco.rst``
+   * - top-13, clock tree
+     - fulda_ddc
+     - clock tree
+     - +6.7
+     - 0.0
+     - +6.5
+     - n/a
+     - n/a
+     - 8,614.8
+     - ``top_routed_eco.rst``
+   * - top-13, global route, two repair rounds
+     - fulda_ddc
+     - global route
+     - -545.2
+     - -3,985.6
+     - -47.4
+     - congested after the second round (GRT-0115)
+     - n/a
+     - 8,984.5
+     - ``top_routed_eco.rst``
+   * - top-13, detailed route, SPEF per corner
+     - fulda_ddc
+     - detailed route
+     - -169.5
+     - -1,271.0
+     - -7.3
+     - n/a
+     - 0
+     - 8,984.5
+     - ``top_routed_eco.rst``
+   * - top-13, ECO (swaps, repair, 111 cells)
+     - fulda_ddc
+     - ECO
+     - -72.1
+     - -84.1
+     - +0.2
+     - n/a
+     - 0 (router)
+     - 8,993.1
+     - ``top_routed_eco.rst``
+   * - top-13, final, signoff
+     - fulda_ddc
+     - sign-off
+     - -72.1
+     - -101.8
+     - -55.7 (shift), +0.0 (func)
+     - n/a
+     - 4 (deck)
+     - 8,993.1
+     - ``top_routed_eco.rst``

@@ -143,3 +143,126 @@ Run top-13 starts from synthesis with:
 - a second repair round at global route, on the routes of the first, and no buffer
   removal in either round;
 - the ECO stage above.
+
+Trunk report on the routed top
+------------------------------
+
+``make checks-trunk CHECK_STAGE=final`` ran on the signoff netlists and SS parasitics
+of lane-8 and of run top-11 after the first ECO version (``scripts/trunk_report.tcl``,
+flat, propagated clocks). It gave:
+
+=======================================  ============  =========  ======
+Item                                     Figure        Limit      Result
+=======================================  ============  =========  ======
+``clk_core`` insertion (latest sink)     580.1 ps      595 ps     PASS
+``clk_core`` skew, block-wide            106.2 ps      100 ps     FAIL
+``clk_core`` skew in the top             95.3 ps       80 ps      FAIL
+``clk_core`` skew in each lane           24.9 ps       80 ps      PASS
+``clk_cfg`` insertion / skew             539.2 / 5.8   595 / 80   PASS
+``clk_sub`` insertion / skew             110.6 / 4.0   350 / 80   PASS
+regional gate clock pins                 21.7 ps       30 ps      PASS
+gates: 2 in each lane, copies 1, 5, 1    as expected              PASS
+=======================================  ============  =========  ======
+
+The top's sinks arrive from 484.8 to 580.1 ps; the latest are behind the snapshot
+gate (493.3 to 580.1 ps). The same run on a copy of the top netlist in which the
+estimator's gate instance was renamed out of its wrapper (bad input) failed as it
+should: ``FAIL u_estimator_gate has 0 copies (at least 1 expected)``.
+
+Run top-13 (to global route)
+----------------------------
+
+Placement: +34.5 ps setup, -20.3 ps hold (ideal clocks), 52,052 cells, 46.2% of the
+top's own area. Clock stage: +6.7 ps, +6.5 ps, 57,564 cells. Global route before
+repair: -355.8 ps, -61.5 ps. The first repair round ended on its estimates at -89.3 ps
+(three endpoints in lane 3's control copy) and +3.0 ps hold; the second at -23.9 ps
+and +8.0 ps. The second round's incremental route then ended with congestion
+(GRT-0115; at first without ``-allow_congestion``, which stopped the stage with
+GRT-0116 and cost a rerun of it), and the detours it left read -545.2 ps of setup,
+-47.4 ps of hold and 98 slew misses: the worst, ``lane[3].u_control/skew_q[5]`` to
+``u_lane3/ctl_skew[5]``, has 770 ps of wire on one 92 fF net. Regional gate clock
+pins lie within 50.4 ps on these estimates (run top-11: 51.2 ps at global route,
+33.8 ps routed). The ECO stage therefore also runs ``repair_design`` and
+``repair_timing -setup`` on the extracted parasitics, and the buffered nets get
+guides over their pins' box.
+
+Run top-13 detailed route (ten threads, about 55 minutes) ended with no violation.
+The trunk rule on M6 and M7 only took away the Rect Only violations of run top-11.
+With its SPEF per corner the routed top reads -169.5 ps of setup (TNS -1,271.0 ps),
+worst on the detoured net into ``u_lane3/ctl_skew[5]``, and -7.3 ps of hold.
+
+Run top-13 ECO and final database
+---------------------------------
+
+``make top-final`` (ten threads) ran the ECO stage on the routed top:
+
+- gate pins 260.8 to 310.5 ps before, 268.0 to 291.9 ps (23.9 ps) after seven clock
+  swaps; 228 setup swaps, no hold swap;
+- 17 input ports given a buffer; ``repair_design`` found 122 slew misses and put 59
+  buffers in 112 nets; ``repair_timing`` resized 9 cells; 8 functional and 27
+  shift-mode hold buffers;
+- 111 cells added, 233 nets and 248 nets of neighbouring cells routed again; the
+  detailed route ended with no violation and no DRT-1231 (about 45 minutes, most of
+  it in one single-threaded region of the third guide-tile iteration).
+
+A test of the same stage on run top-11 (four threads) met DRT-1231 at a scan-enable
+pin beside a new cell in its second iteration without the neighbours' nets, and with
+them at another such pin; the stage then destroyed that net's wires and routed again
+in the same session, which passed the point where it had stopped. The test was
+stopped there for memory, so its end was not seen.
+
+===========================  ===================  ===================
+Figure (SPEF per corner)     5_route              6_eco / final
+===========================  ===================  ===================
+setup WNS / TNS              -169.5 / -1,271.0    -72.1 / -84.1 ps (final TNS -101.8)
+setup endpoints below 0      n/a                  2
+hold WNS                     -7.3 ps              +0.2 ps
+slew misses at SS            n/a                  50
+router violations            0                    0
+cells / cell area            60,357 / 8,984.5     60,468 / 8,993.1 um2
+regional gate clock pins     50.4 ps (GRT)        23.8 ps
+register group means         n/a                  54.0 ps apart
+===========================  ===================  ===================
+
+The worst path is still the detoured net into ``u_lane3/ctl_skew[5]``: one stage
+of 65.2 fF takes 315.9 ps and leaves a 702 ps slew at ``place11362/A``, which
+``repair_design`` on the extracted slews did not buffer. Own checks on the final
+databases: ``scripts/check_utilisation.tcl`` 52.2% lane (PASS), 52.3% top
+(FAIL, limit 52%); ``scripts/check_slvt.tcl`` 1.3% lane, 7.8% top (PASS).
+
+The partial sign-off of run top-11 also found the double-width trunk rule against
+the deck: ``M4.W.3``, ``M5.W.3`` and ``M6.W.3`` (a width may not be an even multiple
+of the minimum width, 13, 11 and 6 markers) and ``M5.AUX.3`` (8 markers), all on
+the trunk nets near x = 323 um and 268 um. Run top-13 keeps the rule's double width
+on M6 and M7, so its M6 trunk wires break ``M6.W.3`` in the same way; a width of
+three times the minimum, or a spacing-only rule, is for the next clock stage.
+
+Sign-off of run top-13
+----------------------
+
+``signoff run signoff/fulda_ddc.toml --record -j 14`` on the final database (about
+37 minutes) gave SIGNOFF FAIL with 23 checks passed; its 16 figures are in
+``runs/signoff.csv``. Passed: lock, placement, size, grid, design, structure,
+crossings, equiv, parasitics, corners, macros, bench, coverage (100% lines, 99.8%
+branches), power (161.0 mW, of which 110.8 mW is the memories' estimate), constrained,
+exceptions, sdc, routing, ir (1.53%, 10.7 mV, after the grid halo change), lvs,
+mutants (28 of 30, 17 of 20 in control logic), rtl and goals. Failed, each with a row
+in ``signoff/pending``:
+
+- drc: 4 markers, ``M5.W.3`` and ``M6.W.3`` on the double-width trunk wires;
+- slack: func SS setup -72.1 ps (3 endpoints, the detoured lane 3 control net); shift
+  hold -54.9 ps at SS and -55.7 ps at FF (4 first flops behind scan inputs); func hold
+  at FF +0.0 ps, at SS +7.6 ps;
+- clocks: 90.6 ps of clock slew at TT on 9 snapshot flops (limit 60 ps);
+- electrical: 50 slew misses at SS, 8 scan outputs without a buffer;
+- gatesim: only the stale pending row for the final netlist, whose runs now pass;
+  the row is removed;
+- levels: the lane's run predates the estimator change of review row C5 in the RTL
+  that the lane's run lists; the lane is run again on this RTL.
+
+Own checks on the same netlists and parasitics (lane-8 and top-13): the trunk report
+above (gate pins 28.0 ps PASS; insertion 601.8 ps, skew 140.5 ps in the top and
+148.6 ps block-wide FAIL, all from the snapshot tree, which reaches 484.0 to
+601.8 ps with the memories on its leaves); flat timing FAIL (func SS setup -90.9 ps,
+func FF hold -19.2 ps over 63 endpoints where lane 2's mixer outputs meet
+``u_decimator/newest_q``, shift hold -60.1 ps at SS and -61.7 ps at FF).

@@ -263,9 +263,13 @@ foreach port [get_ports * -filter "direction == input"] {
 }
 utl::info FLW 92 "$port_buffers input ports given a buffer"
 
-# 3b. slew and load, on the extracted parasitics
+# 3b. slew, load and setup, on the extracted parasitics
+# Run top-13's global route left nets detoured around congestion (770 ps of
+# wire on one net into lane 3): buffered, they are routed again inside their
+# pins' box.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # 3c. functional hold
@@ -361,6 +365,34 @@ if {[dict size $touched]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
+    # The neighbours of new and moved cells can lose their pins' access
+    # points (DRT-1231 in run top-11's ECO), so the nets of every cell within
+    # 0.5 um of them in the same row are routed again as well.
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set reach [ord::microns_to_dbu 0.5]
+    set neighbours 0
+    dict for {name state} [cell_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        set box [[$block findInst $name] getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x0 x1 other
+            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+                dict set touched [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+    utl::info FLW 100 "$neighbours nets of neighbouring cells routed again"
+
     # Guides on M2 and M3 serve a short net. A net longer than 20 um gets M4
     # and M5 as well, so that it does not cross the strip on the lower layers.
     set tech [ord::get_db_tech]
@@ -394,7 +426,31 @@ if {[dict size $touched]} {
         incr guided
     }
     utl::info FLW 94 "$guided new nets given route guides"
-    detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+    # The router can stop with DRT-1231 on a pin next to a new cell, on a net
+    # that was not touched: that net loses its wires too, and the route runs
+    # again. The pin is read from the stage's log.
+    set log_file $build/logs/6_eco.log
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1} message]} break
+        if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
+            utl::error FLW 97 "detailed route of the ECO failed: $message"
+        }
+        set channel [open $log_file]
+        set pin_name ""
+        foreach line [split [read $channel] "\n"] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+        }
+        close $channel
+        set cut [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        if {$pin_name eq "" || $inst eq "NULL"} {
+            utl::error FLW 98 "DRT-1231 on a pin that the log does not name ($pin_name)"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
+        utl::warn FLW 99 "no access point at $pin_name: net [$net getName] is routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     check_antennas -report_file $build/reports/6_eco_antennas.rpt
 
     set fill_cells {}

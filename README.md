@@ -33,12 +33,15 @@ clipped *d* (review row C2). The estimator now also skips a decision when the la
 changes from 20 cycles before its burst to its update, because a lane enabled in
 mid-burst stepped gain and skew on partial sums (review row C5). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
-on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-11 is placed, has
-its clock trunk with a copy of each top clock gate in every region it serves, and
-routes globally with no overflow after repair (`runs/top_clock_copies.rst`). It is
-routed in detail with 15 violations on M5 wires of the double-width trunk nets, but its
-ECO round, GDS and full `signoff` run were not finished in this revision, and its gate
-clock pins spread over 51 ps at global route against 30 ps. Open items stand in `signoff/pending`, and the
+on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-13 is routed to
+GDS through its ECO stage, and its whole `signoff run signoff/fulda_ddc.toml` gives
+SIGNOFF FAIL with 23 checks passed (placement, grid, structure, crossings, equiv, rtl,
+bench, coverage, mutants, power, ir, routing, lvs, sdc, constrained, exceptions and the
+rest). It fails on 4 DRC markers where the double-width clock trunk meets the deck's
+width rule, -72.1 ps of setup on one detoured net into lane 3, -55.7 ps of shift-mode
+hold at 4 scan inputs, 50 slew misses and 8 unbuffered scan outputs, 90.6 ps of clock
+slew on the snapshot tree at TT, and a lane run that predates the estimator change
+(`runs/top_routed_eco.rst`). Open items stand in `signoff/pending`, and the
 review rows that are still open in `doc/design_review.rst` (C1). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
@@ -55,39 +58,38 @@ RTL freeze).
 
 Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
 8 ps. Lane figures come from `signoff` on run lane-8 (`runs/lane_derivative_scale.rst`) unless
-another run is named, top figures from run top-11 (`runs/top_clock_copies.rst`), all
+another run is named, top figures from `signoff` on run top-13 (`runs/top_routed_eco.rst`), all
 listed in `runs/index.rst`.
 
 | Target | Limit | ddc_lane | fulda_ddc | Run |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +4.3 ps | -135.6 ps at global route after repair (+2.7 ps at the clock stage) | lane-8 sign-off, top-11 |
-| Hold, FF, func | 0 ps | +3.0 ps | -14.0 ps at global route after repair (+6.3 ps at the clock stage) | lane-8 sign-off, top-11 |
-| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | not run | lane-8 sign-off |
+| Setup, SS, func | 0 ps | +4.3 ps | -72.1 ps, 3 endpoints (TT +15.6, FF +33.6 ps) | lane-8 sign-off, top-13 sign-off |
+| Hold, FF, func | 0 ps | +3.0 ps | +0.0 ps (SS +7.6 ps) | lane-8 sign-off, top-13 sign-off |
+| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | +688.9 / -54.9 ps at SS, -55.7 ps hold at FF | lane-8 sign-off, top-13 sign-off |
 | Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | lane-8 sign-off |
 | Output delay / hold on clk_core | 400 / 30 ps | lane budgets met | in SDC | lane-8 sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
-| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | register group means 438.0 to 529.4 ps at global route | lane-8 sign-off, top-11 |
-| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps | not measured routed (group means 91.4 ps apart at global route) | lane-8 sign-off, top-11 |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 20.7 ps at the clock stage, 51.2 ps at global route | lane-6, top-11 |
+| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | 601.8 ps latest sink, flat (snapshot tree); 458.5 ps mean at the top's registers | lane-8 sign-off, top-13 (`scripts/trunk_report.tcl`, sign-off) |
+| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps (24.9 ps flat) | 140.5 ps in the top, 148.6 ps block-wide (snapshot tree) | lane-8 sign-off, top-13 (`scripts/trunk_report.tcl`) |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 28.0 ps, flat at SS on signoff's parasitics | lane-6, top-13 (`scripts/trunk_report.tcl`) |
 | clk_sub insertion / skew | 350 / 80 ps | 142.3 / 5.2 ps | | lane-7 |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare | decimator gate moved with its enable | lane-6, top-8 |
-| SLVT share | at most 32% | 1.3% | 7.2% | lane-8 (`scripts/check_slvt.tcl`), top-11 global route |
-| Utilisation | 54% lane, 52% top | 52.2% | 52.3% of the area outside the lanes and halos (49.5% with the halos) | `scripts/check_utilisation.tcl` on lane-8 and top-11 global route |
+| SLVT share | at most 32% | 1.3% | 7.8% | lane-8, top-13 final (`scripts/check_slvt.tcl`) |
+| Utilisation | 54% lane, 52% top | 52.2% | 52.3% of the area outside the lanes and halos | `scripts/check_utilisation.tcl` on lane-8 and top-13 final |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
 | Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-8 sign-off |
-| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | not run | lane-8 sign-off |
-| DRC / LVS | clean | 0 / pass | 15 router violations (Rect Only, M5 trunk wires), LVS not run | lane-8 sign-off, top-11 route |
+| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | 1.53% (10.7 mV; memory power an estimate) | lane-8 sign-off, top-13 sign-off |
+| DRC / LVS | clean | 0 / pass | 4 markers (M5.W.3, M6.W.3 on trunk wires) / pass | lane-8 sign-off, top-13 sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 (before the lane-8 RTL) | `signoff run --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.8% / 99.6% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 | `signoff run`, lane-8 and top-13 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | `signoff run`, lane-8 and top-13 |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 61,115 at global route | lane-8, top-11 |
+| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 60,468 routed (49,988 synthesised) | lane-8, top-13 |
 
-The top's remaining misses at global route are the func-mode scan outputs of lanes 2
-and 3 against their one-period bound and the decimator's held samples, and its gate
-clock pins, which meet on placement parasitics but not on routed ones. The next pass
-balances the taps on global-route parasitics (`runs/top_clock_copies.rst`).
+The top's misses and their causes are listed in `signoff/pending` with their figures;
+flat timing (`scripts/flat_timing.tcl`) adds hold misses of up to 19.2 ps at FF where
+lane outputs meet top registers, which the lane's view hides.
 
 ## Layout
 
@@ -104,7 +106,7 @@ balances the taps on global-route parasitics (`runs/top_clock_copies.rst`).
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records, `signoff.csv` with the recorded sign-off figures |
 
-The routed top of run top-11 is pictured in `doc/images/fulda_ddc_routed.png` (written by
+The routed top of run top-13 is pictured in `doc/images/fulda_ddc_routed.png` (written by
 `flow/scripts/top_route_picture.tcl` as `build/fulda_ddc/reports/5_route.png`). The routed lane is pictured in `doc/images/ddc_lane_routed.png` (run lane-6, written by
 `flow/scripts/route_picture.tcl`; lane-7 differs from it by 48 repair buffers).
 
