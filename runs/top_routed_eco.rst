@@ -266,3 +266,18 @@ above (gate pins 28.0 ps PASS; insertion 601.8 ps, skew 140.5 ps in the top and
 601.8 ps with the memories on its leaves); flat timing FAIL (func SS setup -90.9 ps,
 func FF hold -19.2 ps over 63 endpoints where lane 2's mixer outputs meet
 ``u_decimator/newest_q``, shift hold -60.1 ps at SS and -61.7 ps at FF).
+
+Scan shift and reset on the final databases
+-------------------------------------------
+
+``make checks-scan CHECK_STAGE=final`` first failed on the top with ``SCAN FAIL:
+unparsed line in the chain table: 55 566 566``: the bench ``tests/scan_shift_tb.v``
+still had 55 top chains, and the fifteenth top ``clk_core`` chain (index 55) fell
+outside it. With 56 chains it passed on both levels: the lane's 10 chains and the
+top's 56 (chain 55: 566 flops, chain 54 on ``clk_cfg``: 99 flops) shift their bits
+out as shifted in. ``make checks-reset`` passed: 1,344 ``clk_core`` cycles on 15
+output groups with no unknown after reset.
+
+The lane was run again on the current RTL, since the top's ``levels`` check found
+its earlier run older than ``rtl/ddc_estimator.v``: SIGNOFF PASS, 27 checks passed,
+``record`` within 2% of ``runs/signoff.csv``.

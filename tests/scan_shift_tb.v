@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
-    localparam integer CHAINS = 55;
+    localparam integer CHAINS = 56;
 `else
     localparam integer CHAINS = 10;
 `endif

@@ -85,6 +85,9 @@ listed in `runs/index.rst`.
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 | `signoff run`, lane-8 and top-13 |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | `signoff run`, lane-8 and top-13 |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
+| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final`, lane-8 and top-13 |
+| No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
+| Flat timing, both modes, SS and FF | 0 ps | | setup -90.9 ps (func SS); hold -19.2 ps func FF, -61.7 ps shift FF | `scripts/flat_timing.tcl`, lane-8 with top-13 |
 | Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 60,468 routed (49,988 synthesised) | lane-8, top-13 |
 
 The top's misses and their causes are listed in `signoff/pending` with their figures;
