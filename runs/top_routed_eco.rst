@@ -281,3 +281,9 @@ output groups with no unknown after reset.
 The lane was run again on the current RTL, since the top's ``levels`` check found
 its earlier run older than ``rtl/ddc_estimator.v``: SIGNOFF PASS, 27 checks passed,
 ``record`` within 2% of ``runs/signoff.csv``.
+
+A second whole run of ``signoff run signoff/fulda_ddc.toml -j 12`` on the same
+database, after the lane's new run and with the pending rows above, gave SIGNOFF
+OPEN: 26 checks passed (gatesim and levels among them now, record within 2% of the
+first run's figures) and drc, slack, clocks and electrical open, with the same
+figures as the first run.

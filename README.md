@@ -34,13 +34,14 @@ changes from 20 cycles before its burst to its update, because a lane enabled in
 mid-burst stepped gain and skew on partial sums (review row C5). The lane partition is
 routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
 on run lane-8 (`runs/lane_derivative_scale.rst`). The top of run top-13 is routed to
-GDS through its ECO stage, and its whole `signoff run signoff/fulda_ddc.toml` gives
-SIGNOFF FAIL with 23 checks passed (placement, grid, structure, crossings, equiv, rtl,
-bench, coverage, mutants, power, ir, routing, lvs, sdc, constrained, exceptions and the
-rest). It fails on 4 DRC markers where the double-width clock trunk meets the deck's
-width rule, -72.1 ps of setup on one detoured net into lane 3, -55.7 ps of shift-mode
-hold at 4 scan inputs, 50 slew misses and 8 unbuffered scan outputs, 90.6 ps of clock
-slew on the snapshot tree at TT, and a lane run that predates the estimator change
+GDS through its ECO stage. Its whole `signoff run signoff/fulda_ddc.toml` gives
+SIGNOFF OPEN with 26 checks passed (placement, grid, structure, crossings, equiv, rtl,
+bench, gatesim, coverage, mutants, power, ir, routing, lvs, sdc, constrained,
+exceptions, levels, record and the rest) and four open, each listed in
+`signoff/pending`: drc (4 markers where the double-width clock trunk meets the deck's
+width rule), slack (-72.1 ps of setup on one detoured net into lane 3, -55.7 ps of
+shift-mode hold at 4 scan inputs), clocks (90.6 ps of clock slew on the snapshot tree
+at TT) and electrical (50 slew misses, 8 unbuffered scan outputs)
 (`runs/top_routed_eco.rst`). Open items stand in `signoff/pending`, and the
 review rows that are still open in `doc/design_review.rst` (C1). The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
