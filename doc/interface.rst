@@ -1445,5 +1445,6 @@ ends on the first stage of a synchroniser.
 In the shift mode ``scan_in`` and ``scan_out`` are timed against the clock of their
 chain with half the shift period (2500 ps) as input and output delay. In the functional
 mode ``scan_in`` must be held, and ``scan_out`` carries no defined value. Both are only
-bounded to one core period there, because the chains of lanes 2 and 3 cross most of the
-strip from and to the west edge.
+bounded to two core periods there, without a hold check, because the chains of lanes 2
+and 3 cross most of the strip from and to the west edge (``constraints/fulda_ddc.func.sdc``
+gives the figures).

@@ -128,7 +128,7 @@ $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
 $(TOP)/6_eco.odb: $(TOP)/stamps/eco
-	previous=5_route; for pass in 1 2 3 4 5 6 last; do \
+	previous=5_route; for pass in 1 2 3 4 5 6 7 8 last; do \
 		output=6_eco$$([ $$pass = last ] || echo _$$pass); \
 		FLOW_ECO_PASS="$$previous $$output" $(OPENROAD) -log $(TOP)/logs/$$output.log flow/scripts/top_eco.tcl || exit 1; \
 		previous=$$output; \

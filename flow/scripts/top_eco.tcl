@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_libs.tcl
-# The ECO runs in seven passes, each on the last one's routes and parasitics,
+# The ECO runs in nine passes, each on the last one's routes and parasitics,
 # because the new cells' nets are timed without parasitics until they are
 # routed (EST-0027): run top-13's single pass read +7.8 ps of setup after its
 # repair and -72.1 ps once its nets were routed and extracted.
@@ -13,6 +13,17 @@ set input $::env(FLOW_DIR)/$eco_input.odb
 set ::clock_tree_built 1
 source flow/scripts/read_design.tcl
 set_propagated_clock [all_clocks]
+
+# setup margin at the lanes' clock pins
+# A lane's view folds the lane's clock insertion and its input paths into one
+# setup arc without the 5% derate, so the view reads a path into a lane
+# better than flat timing does: run top-15's paths from lane[3].u_control into
+# u_lane3's ctl_offset and ctl_skew pins read +15.9 to +24.5 ps with the view
+# and -22.9 to -14.4 ps flat at SS, 33 to 40 ps apart. In this session the
+# checks at the lanes' clock pins take 40 ps more setup uncertainty than the
+# SDC's 25 ps, so that the repair below leaves that gap on them. Sign-off
+# reads the SDC alone.
+set_clock_uncertainty -setup [expr {25 + 40}] [get_pins {u_lane*/clk_core u_lane*/clk_sub}]
 
 # extracted parasitics of the routed top, each corner read on its own
 # (extract_parasitics in the session annotated one corner only: run top-11's
@@ -168,9 +179,15 @@ for {set round 0} {$round < 24} {incr round} {
 }
 
 # 2. setup and hold
-# A cell on a failing setup path goes to SLVT unless its hold slack is under
-# 10 ps; a cell on a failing hold path goes to RVT unless its setup slack is
-# under 30 ps. Clock cells are left alone here.
+# A cell on a setup path under 5 ps (the margin of repair_timing below) goes
+# to SLVT unless its hold slack is under 10 ps; a cell on a failing hold path
+# goes to RVT unless its setup slack is under 30 ps. Clock cells are left
+# alone here. The swaps leave repair_timing as little as they can: its
+# threshold swap on the path into u_lane3/ctl_skew[10] stopped run top-16's
+# eighth pass twice with signal 11 in the global router's net callback
+# (GlobalRouter::addDirtyNet, from dbInst::swapMaster), and a session with
+# only the seventh pass's database, the lanes' margin, repair_design and
+# repair_timing stopped the same way.
 # The clock cells are found from the clock ports through buffers, inverters
 # and gates.
 proc clock_cell_names {} {
@@ -225,8 +242,8 @@ proc path_cells {path_ends} {
 
 for {set round 0} {$round < 6} {incr round} {
     set changed 0
-    set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
-    utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 0 ps"
+    set failing [find_timing_paths -path_delay max -slack_max 5 -group_path_count 2000 -endpoint_path_count 1]
+    utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 5 ps"
     set candidates {}
     foreach inst [path_cells $failing] {
         set hold [worst_pin_slack $inst slack_min]
@@ -268,6 +285,108 @@ proc cell_state {} {
 }
 set before [cell_state]
 set hold_buffer BUFx2_ASAP7_75t_R
+
+# nets that are joined or rerouted by the steps below, beside those of
+# changed cells, by name: a later buffer removal can delete a net that an
+# earlier one joined, so each is looked up again before routing
+set rerouted_nets [dict create]
+
+# trunk spacing
+# The trunk rule's wires are three times the minimum width on M6 and M7, and
+# the spacing table of both layers asks 0.072 um beside a wire over 0.033 um
+# wide. The rule's double spacing is 0.064 um, and the router took it for the
+# whole requirement: run top-15 left net10825 on M6 0.064 um from
+# clk_cfg_root over 3.4 um, which sign-off's routing check marked twice. The
+# rule's spacing is raised to the table's value, and every signal wire on the
+# trunk's layers closer than that to a trunk wire loses its route.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set trunk_rule [$block findNonDefaultRule trunk]
+if {$trunk_rule eq "NULL"} {
+    utl::error FLW 121 "no trunk rule in $input"
+}
+set trunk_spacing [dict create]
+foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set rule [$trunk_rule getLayerRule $layer]
+    if {$rule eq "NULL"} {
+        utl::error FLW 122 "the trunk rule has no $layer_name width"
+    }
+    set required [$layer getSpacing [$rule getWidth] [ord::microns_to_dbu 1000]]
+    if {[$rule getSpacing] < $required} {
+        utl::info FLW 123 "trunk rule spacing on $layer_name raised from [$rule getSpacing] to $required"
+        $rule setSpacing $required
+    }
+    dict set trunk_spacing $layer_name $required
+}
+
+# rectangles of a net's wires on the given layers
+proc wire_rects {net layers} {
+    set rects {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            set layer_name [[$shape getTechLayer] getName]
+            if {$layer_name ni $layers} continue
+            lappend rects [list $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $rects
+}
+
+set trunk_rects {}
+set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach rect [wire_rects $net {M6 M7}] {
+        lappend trunk_rects $rect
+        lassign $rect -> a b c d
+        set x0 [expr {min($x0, $a)}]; set y0 [expr {min($y0, $b)}]
+        set x1 [expr {max($x1, $c)}]; set y1 [expr {max($y1, $d)}]
+    }
+}
+if {![llength $trunk_rects]} {
+    utl::error FLW 124 "no trunk wires on M6 or M7 in $input"
+}
+# Candidate nets have a pin within 20 um of the trunk's wires.
+set reach [ord::microns_to_dbu 20]
+set trunk_neighbours 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach \
+                && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} { set near 1; break }
+    }
+    if {!$near} continue
+    set close 0
+    foreach rect [wire_rects $net {M6 M7}] {
+        lassign $rect layer_name a b c d
+        foreach trunk $trunk_rects {
+            lassign $trunk trunk_layer e f g h
+            if {$trunk_layer ne $layer_name} continue
+            set dx [expr {max(0, max($a, $e) - min($c, $g))}]
+            set dy [expr {max(0, max($b, $f) - min($d, $h))}]
+            if {hypot($dx, $dy) < [dict get $trunk_spacing $layer_name]} { set close 1; break }
+        }
+        if {$close} break
+    }
+    if {$close} {
+        utl::info FLW 125 "[$net getName] runs closer to a trunk wire than the spacing table allows: routed again"
+        dict set rerouted_nets [$net getName] 1
+        incr trunk_neighbours
+    }
+}
+utl::info FLW 126 "$trunk_neighbours nets too close to the trunk"
+
 set eco_count 0
 
 # A chain of count buffers ahead of a load pin, placed at the load.
@@ -462,6 +581,96 @@ unset_input_delay -min [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# 3e. hold buffers beyond their margin
+# Each pass adds hold buffers on the timing of its time, and later passes
+# and the moved lane views left some of them with more hold slack than they
+# need (run top-15: 535 of 3,907 over 30 ps). A buffer leaves when every
+# load keeps its hold margin without it: 15 ps, or the 20 ps of step 3c
+# where the load's worst hold path starts at a lane (run top-16's ninth pass
+# found 62 such endpoints below 20 ps after the eighth had taken them to 15).
+# Its loads join its input net, which is routed again. Until then the loads
+# have no parasitics, so the timing reads them at the driver's output: the
+# arrival that a load loses is taken the same way, from the driver's output
+# to the load, which counts the wires on both sides of the buffer as lost
+# (run top-15, trial of this step: the buffer's own delay alone left hold at
+# -15.7 ps). The buffers are taken from the largest slack down, with the
+# timing updated after each. On run top-15's last pass, margins of 20, 15
+# and 10 ps took 100, 308 and 677 buffers and left the worst hold at +2.5,
+# +2.5 and -7.9 ps.
+# The step comes after every repair, so that no cell is swapped or made
+# after it. The buffers are removed in the database: the resizer's
+# remove_buffers stopped run top-16's eighth pass with signal 11 in the
+# global router's net callback, as its threshold swap had. The joined nets
+# are kept by name, since a later removal up the same chain deletes the net
+# that an earlier one joined: kept as objects, the deleted nets were read
+# again, and that pass stopped after its last report with a Tcl error that
+# no command of the script could give.
+proc pin_min_arrival {pin} {
+    set arrival ""
+    foreach rf {rise fall} {
+        set value [get_property $pin arrival_min_$rf]
+        if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+        if {$arrival eq "" || $value < $arrival} { set arrival $value }
+    }
+    return $arrival
+}
+proc pin_hold_slack {pin} {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF"} { return "" }
+    return $slack
+}
+# hold margin of a load pin: 20 ps behind a lane, 15 ps elsewhere
+proc pin_hold_margin {pin} {
+    set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} { return 20.0 }
+    set start [get_property [lindex $paths 0] startpoint]
+    if {![get_property $start is_port] && [string match u_lane? [get_full_name [$start instance]]]} {
+        return 20.0
+    }
+    return 15.0
+}
+set candidates {}
+foreach cell [get_cells -quiet {hold* eco_hold*}] {
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    set slack [pin_hold_slack [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$slack eq "" || $slack < 15.0} continue
+    lappend candidates [list [get_full_name $cell] $slack]
+}
+set removed_hold 0
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] \
+            || [llength [$input_net getBTerms]] || [$input_net isSpecial] || [$input_net getSigType] eq "CLOCK"} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver_arrival [pin_min_arrival [lindex $drivers 0]]
+    if {$driver_arrival eq ""} continue
+    set loads {}
+    set keeps 1
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+        lappend loads [sta::sta_to_db_pin $pin]
+        set slack [pin_hold_slack $pin]
+        set arrival [pin_min_arrival $pin]
+        if {$slack eq "" || $arrival eq ""} { set keeps 0; break }
+        set left [expr {$slack - ($arrival - $driver_arrival)}]
+        if {$left < 15.0 || ($left < 20.0 && [pin_hold_margin $pin] > $left)} { set keeps 0; break }
+    }
+    if {!$keeps || ![llength $loads]} continue
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    if {[$output_net getWire] ne "NULL"} { odb::dbWire_destroy [$output_net getWire] }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    dict set rerouted_nets [$input_net getName] 1
+    incr removed_hold
+}
+utl::info FLW 127 "$removed_hold hold buffers over their margin removed"
+
 set after [cell_state]
 set added [expr {[dict size $after] - [dict size $before]}]
 set touched [dict create]
@@ -474,8 +683,11 @@ dict for {name state} $after {
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $open_nets {
-    dict set touched [$net getName] $net
+foreach name [concat [dict keys $open_nets] [dict keys $rerouted_nets]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
 }
 utl::info FLW 91 "eco: $added cells added, [dict size $touched] nets to route again"
 
