@@ -559,3 +559,73 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (deck), 2 (routing check)
      - 8,917.9
      - ``top_views_eco.rst``
+   * - top-16, ECO pass 8, removal ahead of the repairs
+     - fulda_ddc
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 8, removal after the repairs, swaps to 0 ps
+     - fulda_ddc
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 8, swaps to 5 ps, joined nets kept as objects
+     - fulda_ddc
+     - ECO (Tcl error after write)
+     - +7.7
+     - 0.0
+     - +2.5
+     - n/a
+     - 0 (router)
+     - 8,895.5
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 9 on that pass (62 lane hold buffers)
+     - fulda_ddc
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 8, removal by remove_buffers
+     - fulda_ddc
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 8 (233 hold buffers removed, net10825 rerouted)
+     - fulda_ddc
+     - ECO
+     - +7.6 (40 ps more at the lanes)
+     - 0.0
+     - +2.5
+     - n/a
+     - 0 (router)
+     - 8,901.0
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 9 on it (1 lane hold buffer)
+     - fulda_ddc
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_trunk_area_eco.rst``

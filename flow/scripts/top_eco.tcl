@@ -24,6 +24,13 @@ set_propagated_clock [all_clocks]
 # SDC's 25 ps, so that the repair below leaves that gap on them. Sign-off
 # reads the SDC alone.
 set_clock_uncertainty -setup [expr {25 + 40}] [get_pins {u_lane*/clk_core u_lane*/clk_sub}]
+# Paths out of a lane start with the view's clock-to-output arc, which holds
+# the lane's clock insertion and output path likewise: run top-16's eighth
+# pass read the wrapped exchange slot from u_lane0 into u_y_exchange (review
+# row C1) with +7.6 ps, flat timing with -5.1 ps. The lanes' arcs take 10%
+# of late derate in this session in place of the SDC's 5% (24.4 ps on that
+# path's 488 ps arc).
+set_timing_derate -late -cell_delay 1.10 [get_cells u_lane*]
 
 # extracted parasitics of the routed top, each corner read on its own
 # (extract_parasitics in the session annotated one corner only: run top-11's
@@ -389,15 +396,28 @@ utl::info FLW 126 "$trunk_neighbours nets too close to the trunk"
 
 set eco_count 0
 
-# A chain of count buffers ahead of a load pin, placed at the load.
+# A chain of count buffers ahead of a load pin, placed at the pin. The
+# buffers are made in the database: the resizer's insert_buffer stopped run
+# top-16's ninth pass with signal 11 in the global router's net callback.
 proc buffer_ahead {pin count} {
     global hold_buffer eco_count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $hold_buffer]
     set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name eco_hold_$eco_count -net_name eco_hold_${eco_count}_net
+        while {[$block findInst eco_hold_$eco_count] ne "NULL" || [$block findNet eco_hold_${eco_count}_net] ne "NULL"} {
+            incr eco_count
+        }
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master eco_hold_$eco_count]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block eco_hold_${eco_count}_net]
+        $iterm disconnect
+        $iterm connect $buffer_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
         incr eco_count
     }
 }

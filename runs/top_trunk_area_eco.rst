@@ -1,0 +1,143 @@
+Trunk spacing, lane margin and hold buffer removal (run top-16)
+===============================================================
+
+Run top-16 continues run top-15 (``top_views_eco.rst``) with one more ECO pass on the
+database of its seventh, now the stage ``6_eco_7``. It answers the three items that run
+top-15 left open: two routing markers at the ``clk_cfg`` trunk, flat setup misses into
+lane 3, and a top utilisation 12 um2 over its limit. Setup is at SS and hold at FF
+unless stated.
+
+Trunk spacing
+-------------
+
+Sign-off's routing check marked ``net10825`` on M6, 0.064 um from ``clk_cfg_root`` over
+3.4 um (x = 234.3 to 237.7 um, y = 12.1 um). The trunk rule (``flow/scripts/top_cts.tcl``)
+gives M6 and M7 three times the minimum width (0.096 um) at double spacing (0.064 um).
+The technology LEF's spacing table of both layers asks 0.072 um beside a wire wider
+than 0.033 um::
+
+    SPACINGTABLE
+     PARALLELRUNLENGTH 0.0
+     WIDTH 0.0 0.032
+     WIDTH 0.033 0.072 ;
+
+The router took the rule's spacing for the whole requirement, and ``drt::check_drc`` on
+the database, with the rule in place or taken off the trunk nets, marked nothing there;
+only sign-off's check, which reads the wires back from DEF, saw it. The ECO now raises
+the rule's spacing to the table's value for the rule's width (``FLW-0123``, 64 to 72
+database units on M6 and M7), reads every signal wire on M6 and M7 near the trunk and
+routes again each net closer than that to a trunk wire (``FLW-0125``: ``net10825``
+only). The tree stage still writes the old rule; a build from the floorplan gets the
+correction in its first ECO pass.
+
+Lanes' setup margin
+-------------------
+
+The flat timing of run top-15 failed by up to 22.9 ps at SS on paths from
+``lane[3].u_control`` into lane 3's ``offset`` and ``skew`` registers, which the top
+passed with +15.9 to +24.5 ps at ``u_lane3``'s ``ctl_offset`` and ``ctl_skew`` pins
+(33 to 40 ps apart). The lane's view folds the lane's clock insertion (about 190 ps)
+and the input wire and gate into one setup arc, without the 5% derate that flat timing
+applies to both, and at a fixed input slew where the pins saw up to 199 ps. The ECO
+session now sets 65 ps of setup uncertainty (the SDC's 25 ps and 40 ps more) at the
+lanes' ``clk_core`` and ``clk_sub`` pins; sign-off reads the SDC alone. With it, eight
+endpoints read below 5 ps, and the threshold swaps took 52 cells on their paths to SLVT.
+
+``repair_timing`` was left with nothing to do on purpose. On this database its
+threshold swap on the path into ``u_lane3/ctl_skew[10]`` stopped the pass twice with
+signal 11 in the global router's net callback::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+A session with only the seventh pass's database, the 40 ps margin, ``repair_design``
+and ``repair_timing`` stopped the same way, with and without the trunk change. The
+resizer's ``remove_buffers`` and ``insert_buffer`` stopped there as well (below), while
+``replace_cell`` from Tcl and edits made straight in the database did not. The swap
+step now works to the 5 ps margin of ``repair_timing``.
+
+The ``scan_in`` bound
+---------------------
+
+The worst flat miss of run top-15 was the functional-mode bound of ``scan_in[31]``
+into ``u_lane3/nco_phase_q[2]/SI``: 925.2 ps against one core period, -52.0 ps. The
+top read the same path with +192.0 ps at ``u_lane3/scan_in[1]``, because the bound
+ignores clock latency and the view's setup arc subtracts the lane's insertion.
+``scan_in`` is held by the tester in that mode and no scan flop selects it, so the
+bound is now two core periods, as ``scan_out``'s has been since run top-11
+(``constraints/fulda_ddc.func.sdc`` gives the reason).
+
+Hold buffers over their margin
+------------------------------
+
+Of the top's 3,907 hold buffers, 535 had over 30 ps of hold slack on run top-15: the
+passes add buffers on the timing of their time, and the fast view's arcs moved earlier
+after most of them were placed. The ECO now removes a hold buffer when each of its
+loads keeps 15 ps of hold without it, or 20 ps where the load's worst hold path starts
+at a lane (the margin of the lanes' hold repair). The loads join the buffer's input net,
+which is routed again. Their parasitics are missing until then, so the loss is read
+from the driver's output to the load, which counts the wires on both sides of the
+buffer as lost. Trials on the seventh pass's database, all at one margin:
+
+==========  ==================  ====================
+Margin      buffers removed     worst hold after
+==========  ==================  ====================
+20 ps       100                 +2.5 ps
+15 ps       308                 +2.5 ps
+10 ps       677                 -7.9 ps
+==========  ==================  ====================
+
+The buffer's own delay as the loss, in the first trial, left -15.7 ps. Four attempts
+of the eighth pass failed before the one adopted:
+
+- removal ahead of ``repair_design``, and then after every repair, with the threshold
+  swaps working to 0 ps: signal 11 in ``GlobalRouter::addDirtyNet`` at the first
+  threshold swap of ``repair_timing``, both times (the fault above);
+- swaps to 5 ps, removal after the repairs, nets destroyed in the database and joined
+  nets kept as objects: the pass routed clean and wrote its database, then stopped
+  after its last report with ``wrong # args: should be "open fileName ?access?
+  ?permissions?"``, which no command of the script could give. A removal up a chain
+  deletes the net that an earlier one joined, and the joined nets were read again
+  later. They are now kept by name and looked up again. A ninth pass on its routes
+  found 62 endpoints behind the lanes under their 20 ps margin, which the 15 ps of the
+  removal had left, and stopped with signal 11 at the resizer's ``insert_buffer``, so
+  the removal now keeps 20 ps behind the lanes;
+- removal by the resizer's ``remove_buffers``: signal 11 in the same callback.
+
+The pass adopted removed 233 buffers (15 ps, or 20 ps behind the lanes), routed 227
+nets again, and the router finished its first call with no violation. A ninth pass on
+its routes found one hold endpoint behind a lane under the 20 ps margin and stopped
+with signal 11 at the resizer's ``insert_buffer`` for it, so the ECO ends with the
+eighth pass, whose database is the stage ``6_eco``. It ran as ``6_eco_8`` and was
+copied under that name; its open-route check (no partly annotated driver) was run on
+the copy.
+
+==================================  ==================  ==================
+Figure (ECO's own timing)           pass 7 (top-15)     pass 8 (top-16)
+==================================  ==================  ==================
+cells                               59,523              59,290
+cell area                           8,917.9 um2         8,901.0 um2
+SLVT share                          7.8%                7.9%
+setup, lanes' pins with 40 ps more  -24.1 ps            +7.6 ps
+hold                                +2.5 ps             +2.5 ps
+router violations                   0                   0
+==================================  ==================  ==================
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+Known weaknesses
+----------------
+
+- The resizer's edits (``repair_timing``'s moves, ``insert_buffer``,
+  ``remove_buffers``) stop with signal 11 on the databases of the seventh pass and later,
+  so a further ECO pass on this database can only swap thresholds by ``replace_cell``
+  or edit the database directly.
+- The database is the product of passes run with successive versions of
+  ``flow/scripts/top_eco.tcl`` (passes 1 to 3 of run top-14,
+  4 to 7 of run top-15, 8 here). ``make`` from a clean checkout runs all eight passes
+  with the version committed, and that build has not been run.
