@@ -146,12 +146,16 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        the lanes, and the routed runs meet these paths: the worst, from ``u_lane0``
        into ``u_y_exchange/to_lane[3].from_relative[1].used.to_slot[1].hold_q[0]``,
        has +140.7 ps of setup at SS in run top-13, +10.3 ps in run top-14 and +7.6 ps
-       in runs top-15 and top-16, where it is the top's worst path. The margin depends
-       on placement, so the proposed fix (register the wrapped slot below the sending
-       lane as well and build the window one stage later) stays open.
+       in run top-15 and the eighth ECO pass of run top-16, where it was the top's
+       worst path, and flat timing read -5.1 ps there. The ninth pass moved five
+       cells of it to SLVT; its sign-off has the path above +14.1 ps and flat timing
+       passes. The margin depends on placement, so the proposed fix (register the
+       wrapped slot below the sending lane as well and build the window one stage
+       later) stays open.
      - Sign-off slack check of runs top-13 to top-16 (every path meets setup at SS),
-       with the wrapped-slot paths read from sign-off's parasitics
-       (``runs/top_memory_clocks_eco.rst``, ``runs/top_trunk_area_eco.rst``).
+       with the wrapped-slot paths read from sign-off's parasitics, and flat timing
+       (``scripts/flat_timing.tcl``) of run top-16 (``runs/top_memory_clocks_eco.rst``,
+       ``runs/top_trunk_area_eco.rst``).
    * - C2
      - The derivative output saturates at 16 bits with the scale of x, so a
        full-scale tone above about 0.16 of the sample rate clips d. At 0.25 of the

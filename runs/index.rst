@@ -629,3 +629,33 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``top_trunk_area_eco.rst``
+   * - top-16, final of ECO pass 8, sign-off (pending row stale)
+     - fulda_ddc
+     - sign-off
+     - +7.6
+     - 0.0
+     - +2.5
+     - n/a
+     - 0 (deck), 0 (routing check)
+     - 8,901.0
+     - ``top_trunk_area_eco.rst``
+   * - top-16, ECO pass 9 (lanes' derate, 5 SLVT swaps, 1 hold buffer made in the database)
+     - fulda_ddc
+     - ECO
+     - +8.3 (lanes' margins)
+     - 0.0
+     - +2.5
+     - n/a
+     - 0 (router)
+     - 8,900.9
+     - ``top_trunk_area_eco.rst``
+   * - top-16, final of ECO pass 9, sign-off
+     - fulda_ddc
+     - sign-off
+     - +11.9
+     - 0.0
+     - +2.5
+     - n/a
+     - 0 (deck), 0 (routing check)
+     - 8,900.9
+     - ``top_trunk_area_eco.rst``

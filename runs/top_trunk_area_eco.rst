@@ -1,7 +1,7 @@
 Trunk spacing, lane margin and hold buffer removal (run top-16)
 ===============================================================
 
-Run top-16 continues run top-15 (``top_views_eco.rst``) with one more ECO pass on the
+Run top-16 continues run top-15 (``top_views_eco.rst``) with two more ECO passes on the
 database of its seventh, now the stage ``6_eco_7``. It answers the three items that run
 top-15 left open: two routing markers at the ``clk_cfg`` trunk, flat setup misses into
 lane 3, and a top utilisation 12 um2 over its limit. Setup is at SS and hold at FF
@@ -109,35 +109,91 @@ of the eighth pass failed before the one adopted:
 The pass adopted removed 233 buffers (15 ps, or 20 ps behind the lanes), routed 227
 nets again, and the router finished its first call with no violation. A ninth pass on
 its routes found one hold endpoint behind a lane under the 20 ps margin and stopped
-with signal 11 at the resizer's ``insert_buffer`` for it, so the ECO ends with the
-eighth pass, whose database is the stage ``6_eco``. It ran as ``6_eco_8`` and was
-copied under that name; its open-route check (no partly annotated driver) was run on
-the copy.
+with signal 11 at the resizer's ``insert_buffer`` for it. Hold buffers are now made in
+the database (``odb::dbInst_create``, the load moved to a new net), as the output port
+buffers already were. The eighth pass ran as ``6_eco_7`` to ``6_eco_8`` with the
+version of the script before that change and the derate below.
 
-==================================  ==================  ==================
-Figure (ECO's own timing)           pass 7 (top-15)     pass 8 (top-16)
-==================================  ==================  ==================
-cells                               59,523              59,290
-cell area                           8,917.9 um2         8,901.0 um2
-SLVT share                          7.8%                7.9%
-setup, lanes' pins with 40 ps more  -24.1 ps            +7.6 ps
-hold                                +2.5 ps             +2.5 ps
-router violations                   0                   0
-==================================  ==================  ==================
+Flat timing of the eighth pass's sign-off netlists and parasitics (the run before the
+ninth pass; ``signoff`` on it passed every check but routing, which failed only on
+the pending row of run top-15, nothing failing under it):
+
+- func SS setup: -5.1 ps at one endpoint, the wrapped exchange slot of review row C1,
+  ``u_lane0/u_mixer/corrected_16[0]`` into
+  ``u_y_exchange/to_lane[3].from_relative[1].used.to_slot[1].hold_q[0]``, which the
+  top read with +7.6 ps. The lane-3 misses and the ``scan_in`` bound were gone.
+- func FF hold +2.5 ps, func SS hold +7.9 ps, shift mode passes at both corners.
+
+Paths out of a lane start with the view's clock-to-output arc (488 ps on that path),
+which holds the lane's clock insertion and output path as one number. The ECO session
+now also gives the lanes' arcs 10% of late derate in place of the SDC's 5%
+(``set_timing_derate -late -cell_delay 1.10`` on ``u_lane*``), which took that path to
+-16.7 ps there. The ninth pass, the stage ``6_eco``, moved five cells of the path to
+SLVT, added one hold buffer behind a lane and removed two, and routed four nets clean
+in one call.
+
+==================================  ==================  ==================  ==================
+Figure (ECO's own timing)           pass 7 (top-15)     pass 8              pass 9
+==================================  ==================  ==================  ==================
+cells                               59,523              59,290              59,289
+cell area                           8,917.9 um2         8,901.0 um2         8,900.9 um2
+SLVT share                          7.8%                7.9%                7.9%
+setup, with the lanes' margins      -24.1 ps            +7.6 ps             +8.3 ps
+hold                                +2.5 ps             +2.5 ps             +2.5 ps
+router violations                   0                   0                   0
+==================================  ==================  ==================  ==================
+
+The setup of pass 7 and pass 8 is read with the 40 ps at the lanes' clock pins only,
+that of pass 9 with the lanes' derate as well.
 
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/fulda_ddc.toml --record`` on the ninth pass's final database:
+**SIGNOFF PASS** with 29 checks passed (not applicable: frozen, antenna, rebuilt,
+faults, record).
+
+- slack: setup +11.9 ps at SS (``u_estimator/total_q[29]``), +200.2 ps at TT,
+  +230.1 ps at FF; hold +2.5 ps at FF, +5.7 ps at TT, +7.9 ps at SS; shift mode
+  +684.5 ps of setup at SS and the same hold.
+- routing: no marker, the trunk neighbour included. drc: no marker. lvs passes.
+- electrical, clocks (clock slew 26.5 ps), equiv, rtl, gatesim, crossings, ir (1.39%
+  on VDD, 1.53% on VSS, 10.7 mV), power (160.9 mW), mutants (28 of 30, 17 of 20) and
+  coverage (100% of lines, 99.8% of branches) pass. ``runs/signoff.csv`` holds this
+  run's figures.
+
+The project's own checks on this database:
+
+=================================  ==========================  ==========================
+Check                              run top-15                  run top-16
+=================================  ==========================  ==========================
+scan shift, 56 top chains          pass                        pass
+four-state reset                   pass                        pass
+utilisation, top                   52.04% (fail)               51.98% (9,017.6 um2 of
+                                                               cells, limit 52%)
+SLVT share, top                    7.8%                        7.9%
+trunk: clk_core insertion          530.7 ps                    530.7 ps
+trunk: skew in the top / block     56.8 / 68.8 ps              56.8 / 68.8 ps
+trunk: regional gate clock pins    15.9 ps                     15.9 ps
+flat timing, func SS setup         -52.0 ps, 8 endpoints       +5.0 ps
+flat timing, func SS / FF hold     +15.1 / +2.5 ps             +7.9 / +2.5 ps
+flat timing, shift SS / FF         pass                        pass (+356.2 ps setup,
+                                                               +2.5 ps hold at FF)
+=================================  ==========================  ==========================
+
+With the lane's sign-off of run lane-9, both levels pass the command and every check
+of the project's own, and ``signoff/pending`` is empty.
 
 Known weaknesses
 ----------------
 
 - The resizer's edits (``repair_timing``'s moves, ``insert_buffer``,
-  ``remove_buffers``) stop with signal 11 on the databases of the seventh pass and later,
-  so a further ECO pass on this database can only swap thresholds by ``replace_cell``
-  or edit the database directly.
+  ``remove_buffers``) stop with signal 11 on the databases of the seventh pass and
+  later. The ECO's threshold swaps (``replace_cell``) and its hold buffers and
+  removals (made in the database) avoid them, but ``repair_design``,
+  ``repair_timing`` and the long-wire and useful-skew steps, which use the resizer,
+  would stop a further pass wherever they found work. They found none in pass 9.
 - The database is the product of passes run with successive versions of
   ``flow/scripts/top_eco.tcl`` (passes 1 to 3 of run top-14,
-  4 to 7 of run top-15, 8 here). ``make`` from a clean checkout runs all eight passes
+  4 to 7 of run top-15, 8 and 9 here). ``make`` from a clean checkout runs all nine passes
   with the version committed, and that build has not been run.

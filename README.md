@@ -23,28 +23,34 @@ to draw at this scale. It is written by `make readme-picture` from
 
 ## Status
 
-The design is **not signed off**. Its RTL is frozen at commit `fab76c4`; later RTL
-changes need a reason from a report, a review or a failing test. Since the freeze the
-top's `scan_in` and `scan_out` have one more bit (56), for a fifteenth top `clk_core`
-chain: run top-9 stitched 615 flops into each of fourteen (`FLW-0065`), over the
-limit of 600. The lane's derivative *d* is now a quarter of the filter output and the
-skew product shifts by 13, because a full-scale tone above about 0.15 of the sample rate
-clipped *d* (review row C2). The estimator now also skips a decision when the lane set
-changes from 20 cycles before its burst to its update, because a lane enabled in
-mid-burst stepped gain and skew on partial sums (review row C5). The lane partition is
-routed to GDS and signed off: `signoff run signoff/ddc_lane.toml` gives SIGNOFF PASS
-on run lane-9, the routes of run lane-8 with its `clk_core` pin narrowed to the M5
-minimum width (`runs/lane_pin_width.rst`). The top of run top-15 is routed to GDS
-through a seven-pass ECO, the last four of them on run top-14's routes
-(`runs/top_views_eco.rst`). Its whole `signoff run signoff/fulda_ddc.toml` passes slack
-(setup +7.6 ps at SS, hold +2.5 ps at FF, both modes), electrical (no pin over the
-320 ps slew limit, now set for every pin, the lanes' inputs too), clocks, lvs, equiv,
-rtl, gatesim, ir and power. Routing fails on two M6 spacing markers between the
-`clk_cfg` trunk and net10825, listed in `signoff/pending` with the other open items.
-The lanes' fast view now carries the earliest clock-to-output arrivals, and the flat
-timing check joins both levels' extraction into one SPEF, which showed that the
-earlier flat hold misses came from unannotated boundary nets. The review row C1 in
-`doc/design_review.rst` is still open.
+Both levels pass sign-off at their targets: `signoff run signoff/ddc_lane.toml` gives
+SIGNOFF PASS on run lane-9 and `signoff run signoff/fulda_ddc.toml` gives SIGNOFF PASS
+on run top-16 (`runs/top_trunk_area_eco.rst`), and every check of the project's own
+passes on run top-16 with lane-9: scan shift through all 56 top chains and 10 lane
+chains, the four-state reset simulation, flat timing in both modes at SS and FF, the
+trunk report, utilisation and SLVT share. `signoff/pending` is empty. The RTL is frozen
+at commit `fab76c4`; later RTL changes need a reason from a report, a review or a
+failing test. Since the freeze the top's `scan_in` and `scan_out` have one more bit
+(56), for a fifteenth top `clk_core` chain: run top-9 stitched 615 flops into each of
+fourteen (`FLW-0065`), over the limit of 600. The lane's derivative *d* is now a quarter
+of the filter output and the skew product shifts by 13, because a full-scale tone
+above about 0.15 of the sample rate clipped *d* (review row C2). The estimator now also
+skips a decision when the lane set changes from 20 cycles before its burst to its
+update, because a lane enabled in mid-burst stepped gain and skew on partial sums
+(review row C5). The lane is the routes of run lane-8 with its `clk_core` pin narrowed
+to the M5 minimum width (`runs/lane_pin_width.rst`). The top is routed to GDS through a
+nine-pass ECO on the routed database: passes 1 to 3 of run top-14, 4 to 7 of run top-15
+(`runs/top_views_eco.rst`) and 8 and 9 of run top-16, which raised the trunk rule's
+spacing to the M6/M7 spacing table, removed 235 hold buffers beyond their margin and
+held the paths across the lane boundary to the margins that flat timing showed.
+
+Open points: review row C1 in `doc/design_review.rst` (the wrapped exchange slot meets
+setup, by a margin that depends on placement); the database is the product of ECO
+passes run with successive versions of `flow/scripts/top_eco.tcl`, and `make` from a
+clean checkout, which runs all nine with the committed version, has not been run for
+the top; the resizer's edits stop with signal 11 on the top's databases from the
+seventh ECO pass on, so the ECO makes its late edits in the database itself
+(`runs/top_trunk_area_eco.rst`, Known weaknesses).
 The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
@@ -61,42 +67,43 @@ RTL freeze).
 
 Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
 8 ps. Lane figures come from `signoff` on run lane-9 (`runs/lane_pin_width.rst`, the figures of
-lane-8) unless another run is named, top figures from `signoff` on run top-15
-(`runs/top_views_eco.rst`), all listed in `runs/index.rst`.
+lane-8) unless another run is named, top figures from `signoff` on run top-16
+(`runs/top_trunk_area_eco.rst`), all listed in `runs/index.rst`.
 
 | Target | Limit | ddc_lane | fulda_ddc | Run |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +4.3 ps | +7.6 ps (TT +211.1, FF +313.3 ps) | lane-9 sign-off, top-15 sign-off |
-| Hold, FF, func | 0 ps | +3.0 ps | +2.5 ps (SS +15.1 ps) | lane-9 sign-off, top-15 sign-off |
-| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | +684.4 / +15.1 ps at SS, +2.5 ps hold at FF | lane-9 sign-off, top-15 sign-off |
+| Setup, SS, func | 0 ps | +4.3 ps | +11.9 ps (TT +200.2, FF +230.1 ps) | lane-9 sign-off, top-16 sign-off |
+| Hold, FF, func | 0 ps | +3.0 ps | +2.5 ps (TT +5.7, SS +7.9 ps) | lane-9 sign-off, top-16 sign-off |
+| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | +684.5 / +7.9 ps at SS, +2.5 ps hold at FF | lane-9 sign-off, top-16 sign-off |
 | Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | lane-8 sign-off |
 | Output delay / hold on clk_core | 400 / 30 ps | lane budgets met | in SDC | lane-8 sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
-| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | 530.7 ps latest sink, flat | lane-8 sign-off, top-15 (`scripts/trunk_report.tcl`) |
-| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps (26.1 ps flat) | 56.8 ps in the top, 68.8 ps block-wide | lane-8 sign-off, top-15 (`scripts/trunk_report.tcl`) |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 15.9 ps, flat at SS on the stitched SPEF | lane-6, top-15 (`scripts/trunk_report.tcl`) |
-| clk_sub insertion / skew | 350 / 80 ps | 142.3 / 5.2 ps | 130.7 to 140.4 / 4.0 ps, flat | lane-7, top-15 (`scripts/trunk_report.tcl`) |
+| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | 530.7 ps latest sink, flat | lane-8 sign-off, top-16 (`scripts/trunk_report.tcl`) |
+| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps (26.1 ps flat) | 56.8 ps in the top, 68.8 ps block-wide | lane-8 sign-off, top-16 (`scripts/trunk_report.tcl`) |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 15.9 ps, flat at SS on the stitched SPEF | lane-6, top-16 (`scripts/trunk_report.tcl`) |
+| clk_sub insertion / skew | 350 / 80 ps | 142.3 / 5.2 ps | 130.7 to 140.4 / 4.0 ps, flat | lane-7, top-16 (`scripts/trunk_report.tcl`) |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare | decimator gate moved with its enable | lane-6, top-8 |
-| SLVT share | at most 32% | 1.3% | 7.8% | lane-9, top-15 final (`scripts/check_slvt.tcl`) |
-| Utilisation | 54% lane, 52% top | 52.2% | 52.04% of the area outside the lanes and halos (fails by 12 um2 of cells) | `scripts/check_utilisation.tcl` on lane-9 and top-15 final |
+| SLVT share | at most 32% | 1.3% | 7.9% | lane-9, top-16 final (`scripts/check_slvt.tcl`) |
+| Utilisation | 54% lane, 52% top | 52.2% | 51.98% of the area outside the lanes and halos | `scripts/check_utilisation.tcl` on lane-9 and top-16 final |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
 | Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-8 sign-off |
-| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | 1.53% (10.7 mV; memory power an estimate) | lane-9 sign-off, top-15 sign-off |
-| DRC / LVS | clean | 0 / pass | 0 / pass (routing check: 2 M6 spacing markers, open) | lane-9 sign-off, top-15 sign-off |
+| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | 1.53% (10.7 mV; memory power an estimate) | lane-9 sign-off, top-16 sign-off |
+| DRC / LVS | clean | 0 / pass | 0 / pass (routing check: no marker) | lane-9 sign-off, top-16 sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 | `signoff run`, lane-9 and top-15 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | `signoff run`, lane-9 and top-15 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 | `signoff run`, lane-9 and top-16 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | `signoff run`, lane-9 and top-16 |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final`, lane-9 and top-15 |
+| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final`, lane-9 and top-16 |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
-| Flat timing, both modes, SS and FF | 0 ps | | setup -52.0 ps (func SS, 8 endpoints in lane 3); hold +2.5 ps at FF; shift passes | `scripts/flat_timing.tcl` on the stitched SPEF, lane-9 with top-15 |
-| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 59,523 routed (49,988 synthesised), 8,917.9 um2 | lane-9, top-15 |
+| Flat timing, both modes, SS and FF | 0 ps | | setup +5.0 ps (func SS); hold +2.5 ps at FF, +7.9 ps at SS; shift +356.2 ps setup | `scripts/flat_timing.tcl` on the stitched SPEF, lane-9 with top-16 |
+| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 59,289 routed (49,988 synthesised), 8,900.9 um2 | lane-9, top-16 |
 
-The top's misses and their causes are listed in `signoff/pending` with their figures.
-Flat timing (`scripts/flat_timing.tcl`) adds setup misses of up to 52.0 ps at SS inside
-lane 3, on paths from the west block that the lane's view passes: the top wire's slew
-and the lane's own input wires count there in full.
+Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
+worse than the top does with the lanes' views, which fold each lane's clock insertion
+into single arcs without the 5% derate. The top's ECO therefore works with 40 ps more
+setup uncertainty at the lanes' clock pins and 10% late derate on their arcs
+(`runs/top_trunk_area_eco.rst`); sign-off reads the SDC alone.
 
 ## Layout
 
