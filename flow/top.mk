@@ -93,7 +93,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route.png
 top-eco: $(TOP)/6_eco.odb
-top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final_func.sdc $(TOP)/final_shift.sdc
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final_func.sdc $(TOP)/final_shift.sdc $(TOP)/reports/final.png
 
 # clk_core trunk, register trees and repair against them
 $(TOP)/stamps/cts: flow-force $(TOP)/3_place.odb $(TOP_COMMON)
@@ -133,6 +133,9 @@ $(TOP)/6_eco.odb: $(TOP)/stamps/eco
 		FLOW_ECO_PASS="$$previous $$output" $(OPENROAD) -log $(TOP)/logs/$$output.log flow/scripts/top_eco.tcl || exit 1; \
 		previous=$$output; \
 	done
+
+$(TOP)/reports/final.png: $(TOP)/final.odb flow/scripts/top_route_picture.tcl
+	FLOW_STAGE=final $(OPENROAD_GUI) -log $(TOP)/logs/final_picture.log flow/scripts/top_route_picture.tcl
 
 # hand-off views: database, DEF, netlist, SPEF, SDC of both modes and GDS
 $(TOP)/stamps/final: flow-force $(TOP)/6_eco.odb $(TOP_COMMON)

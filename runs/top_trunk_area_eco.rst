@@ -162,6 +162,41 @@ faults, record).
   coverage (100% of lines, 99.8% of branches) pass. ``runs/signoff.csv`` holds this
   run's figures.
 
+Worst paths of the top at sign-off, with extracted parasitics (the lanes by their
+views):
+
+=====  ======  =========  ===============================================================
+Mode   Corner  Slack      Path
+=====  ======  =========  ===============================================================
+func   SS      +11.9 ps   ``u_estimator/total_rows_q[71]`` to ``u_estimator/total_q[29]``
+                          (setup)
+func   SS      +7.9 ps    ``u_decimator/part[1].hb1[0].u_sum/middle_q[126]`` to
+                          ``final_stage.final_q[64]`` (hold)
+func   TT      +200.2 ps  ``u_output/valid_q`` to ``out_valid`` (setup)
+func   TT      +5.7 ps    ``u_decimator/part[1].previous_q[125]`` to
+                          ``u_decimator/newest_q[249]`` (hold)
+func   FF      +230.1 ps  ``u_output/valid_q`` to ``out_valid`` (setup)
+func   FF      +2.5 ps    ``u_decimator/part[1].previous_q[47]`` to
+                          ``part[1].hb1[1].u_sum/centre_q[15]`` (hold)
+shift  SS      +684.5 ps  ``u_axi/u_reset/stage2_reg`` to
+                          ``u_registers/u_cfg_state/stage1_reg`` (setup)
+shift  TT      +747.9 ps  as shift SS (setup)
+shift  FF      +782.9 ps  as shift SS (setup)
+shift  all     as func    the same hold paths and figures as func
+=====  ======  =========  ===============================================================
+
+The worst setup path is the estimator's final adder, launched and captured behind the
+estimator's clock gate (times in ns, from ``timing/func/SS/setup.rpt``)::
+
+   0.5008 ^ u_estimator/total_rows_q[71]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_R)
+   0.6011 v u_estimator/total_rows_q[71]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_R)
+   0.6391 v load_slew15679/Y (BUFx10_ASAP7_75t_L)
+   ...
+   1.1938 v u_estimator/_16392_/Y (MAJx2_ASAP7_75t_R)
+   1.3161 v u_estimator/total_q[29]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   1.3169 ^ u_estimator/total_q[29]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   0.0119   slack (MET)
+
 The project's own checks on this database:
 
 =================================  ==========================  ==========================

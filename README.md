@@ -121,7 +121,9 @@ setup uncertainty at the lanes' clock pins and 10% late derate on their arcs
 | `runs/` | run table and records, `signoff.csv` with the recorded sign-off figures |
 
 The routed top of run top-14 is pictured in `doc/images/fulda_ddc_routed.png` (written by
-`flow/scripts/top_route_picture.tcl` as `build/fulda_ddc/reports/5_route.png`). The routed lane is pictured in `doc/images/ddc_lane_routed.png` (run lane-6, written by
+`flow/scripts/top_route_picture.tcl` as `build/fulda_ddc/reports/5_route.png`), and the
+signed-off top of run top-16 after its ECO in `doc/images/fulda_ddc_final.png` (the same
+script, `build/fulda_ddc/reports/final.png`, made by `make top-final`). The routed lane is pictured in `doc/images/ddc_lane_routed.png` (run lane-6, written by
 `flow/scripts/route_picture.tcl`; lane-7 differs from it by 48 repair buffers).
 
 ## Use
