@@ -484,7 +484,9 @@ an outline about 8 um longer and 1.3 um taller. Routing repair at the top adds c
 that are not known yet, so the top outline is decided on the routed figure, together
 with fewer hold buffers at the SRAM inputs. With each SRAM clocked one tree level ahead
 of the snapshot flops, the routed top of run top-14 reads 51.9% in the built
-647.5 x 108.0 um outline, which therefore stays.
+647.5 x 108.0 um outline, which therefore stays. Its later ECO passes took it to 52.04%
+(run top-15) and, with the hold buffers beyond their margin removed, to 51.98% in the
+signed-off run top-16 (``runs/top_trunk_area_eco.rst``).
 
 Clock budgets
 ~~~~~~~~~~~~~
