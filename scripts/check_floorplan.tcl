@@ -120,10 +120,13 @@ item placed [expr {[llength $unplaced] == 0}] \
 
 # utilisation
 # The top counts its own cells and the memories over the core less the lane blocks.
+# Fill and decap cells are left out: the routed database holds them (90.7% of the top
+# with them at run top-16's final stage).
 set used 0.0
 set free [area $core]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master getName] eq $lane_master} {
         set free [expr {$free - $area}]
