@@ -22,8 +22,9 @@ than 0.033 um::
      WIDTH 0.033 0.072 ;
 
 The router took the rule's spacing for the whole requirement, and ``drt::check_drc`` on
-the database, with the rule in place or taken off the trunk nets, marked nothing there;
-only sign-off's check, which reads the wires back from DEF, saw it. The ECO now raises
+the database, with the rule's spacing raised to 0.072 um or with the rule taken off the
+trunk nets, marked nothing there; only sign-off's check, which reads the wires back
+from DEF, saw it. The ECO now raises
 the rule's spacing to the table's value for the rule's width (``FLW-0123``, 64 to 72
 database units on M6 and M7), reads every signal wire on M6 and M7 near the trunk and
 routes again each net closer than that to a trunk wire (``FLW-0125``: ``net10825``
@@ -66,15 +67,14 @@ into ``u_lane3/nco_phase_q[2]/SI``: 925.2 ps against one core period, -52.0 ps. 
 top read the same path with +192.0 ps at ``u_lane3/scan_in[1]``, because the bound
 ignores clock latency and the view's setup arc subtracts the lane's insertion.
 ``scan_in`` is held by the tester in that mode and no scan flop selects it, so the
-bound is now two core periods, as ``scan_out``'s has been since run top-11
+bound is now two core periods, as ``scan_out``'s already was
 (``constraints/fulda_ddc.func.sdc`` gives the reason).
 
 Hold buffers over their margin
 ------------------------------
 
-Of the top's 3,907 hold buffers, 535 had over 30 ps of hold slack on run top-15: the
-passes add buffers on the timing of their time, and the fast view's arcs moved earlier
-after most of them were placed. The ECO now removes a hold buffer when each of its
+Of the top's 3,907 hold buffers, 535 had over 30 ps of hold slack on run top-15: each
+pass adds buffers on the timing of its time, which the later passes change. The ECO now removes a hold buffer when each of its
 loads keeps 15 ps of hold without it, or 20 ps where the load's worst hold path starts
 at a lane (the margin of the lanes' hold repair). The loads join the buffer's input net,
 which is routed again. Their parasitics are missing until then, so the loss is read
