@@ -60,6 +60,14 @@ the constraints of both modes as written from the routed top (``fulda_ddc.func.s
 ``fulda_ddc.shift.sdc``, which read no other file) are copied into
 ``build/fulda_ddc/views`` beside the views.
 
+A view holds the block's clock insertion and its port paths in single arcs, without the
+5% derate that the chip's timing applies inside them. The lanes' views inside this
+block read paths across the lane boundary 13 to 40 ps better than flat timing of both
+levels did (run top-16, ``runs/top_trunk_area_eco.rst``), and the block's own views
+fold its insertion of about 530 ps the same way. Paths into and out of the block
+should keep about 40 ps of setup margin at the chip level, or be timed flat from the
+netlists and SPEF above.
+
 Pins
 ----
 
