@@ -31,3 +31,8 @@ Sign-off
 
 ``signoff run signoff/ddc_lane.toml`` on run lane-9 gives SIGNOFF PASS with 27 checks
 passed and the figures of run lane-8 (setup +4.3 ps, hold +3.0 ps, 4,767.6 um2).
+
+The same command, run again on run lane-9 beside run top-16 with the installed
+``signoff`` 1.6d, gives SIGNOFF PASS with 26 checks passed (not applicable: frozen,
+macros, antenna, rebuilt, levels, goals, faults, record) and the same recorded figures
+(``runs/signoff.csv`` unchanged).
