@@ -127,12 +127,22 @@ $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_eco.tcl flow/scripts/top_eco_wires.tcl flow/scripts/top_eco_skew.tcl \
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
-$(TOP)/6_eco.odb: $(TOP)/stamps/eco
-	previous=5_route; for pass in 1 2 3 4 5 6 7 8 last; do \
-		output=6_eco$$([ $$pass = last ] || echo _$$pass); \
-		FLOW_ECO_PASS="$$previous $$output" $(OPENROAD) -log $(TOP)/logs/$$output.log flow/scripts/top_eco.tcl || exit 1; \
-		previous=$$output; \
-	done
+# Nine passes, each a target of its own, so that a rebuild that stops resumes
+# at the pass it stopped in. A pass's mark is written only once its session
+# ended without error, since the session writes the database before its
+# parasitics and reports. Pass 1 reads the routed top, each later pass the one
+# before it, and every pass reruns when the stage's inputs change.
+TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco_2 6_eco_3 6_eco_4 6_eco_5 6_eco_6 6_eco_7 6_eco_8 6_eco
+define top_eco_pass
+$(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/stamps/$(1).done)
+	rm -f $$@
+	FLOW_ECO_PASS="$(1) $(2)" $$(OPENROAD) -log $(TOP)/logs/$(2).log flow/scripts/top_eco.tcl
+	touch $$@
+endef
+$(foreach n,2 3 4 5 6 7 8 9 10,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))
+
+$(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.done
+	test -f $@
 
 $(TOP)/reports/final.png: $(TOP)/final.odb flow/scripts/top_route_picture.tcl
 	FLOW_STAGE=final $(OPENROAD_GUI) -log $(TOP)/logs/final_picture.log flow/scripts/top_route_picture.tcl

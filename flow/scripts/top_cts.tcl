@@ -373,6 +373,22 @@ lappend taps [list $cfg_tap registers ""]
 # the trunk is three times the minimum width, the nearest allowed width above
 # the double width of the floorplan plan, at double spacing.
 create_ndr -name trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+# The spacing table of M6 and M7 asks 0.072 um beside a wire over 0.033 um
+# wide, more than the double spacing of 0.064 um, and the router takes the
+# rule's spacing for the whole requirement (run top-15 left a signal wire
+# 0.064 um from clk_cfg_root, which sign-off's routing check marked), so the
+# rule's spacing is raised to the table's value on each layer. The ECO stage
+# checks the same and finds nothing left to raise.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule trunk]
+foreach layer_name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set rule [$trunk_rule getLayerRule $layer]
+    set required [$layer getSpacing [$rule getWidth] [ord::microns_to_dbu 1000]]
+    if {[$rule getSpacing] < $required} {
+        utl::info FLW 128 "trunk rule spacing on $layer_name raised from [$rule getSpacing] to $required"
+        $rule setSpacing $required
+    }
+}
 foreach net [list $core_net $root_net {*}[dict values $arm_net] $cfg_port_net $cfg_root $cfg_arm] {
     $net setSigType CLOCK
     assign_ndr -ndr trunk -net [$net getName]
