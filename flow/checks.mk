@@ -38,7 +38,7 @@ flat_stitch = spef=$(CHECKS)/flat/flat.$(1).spef; stale=0; \
 	fi; \
 	grep -E '^(PASS|FAIL)' $$spef.log || echo "FAIL flat_spef $(1): no result in $$spef.log"
 
-.PHONY: checks checks-scan checks-reset checks-flat-timing checks-trunk checks-utilisation checks-slvt
+.PHONY: checks checks-scan checks-reset checks-flat-timing checks-trunk checks-utilisation checks-slvt checks-bad-inputs
 
 # Every check runs and writes its report, and the target fails at the end if any of them failed.
 checks:
@@ -128,3 +128,8 @@ checks-utilisation checks-slvt: checks-%:
 	[ $$failed -eq 0 ] && echo "$*: PASS" >> $$report || echo "$*: FAIL" >> $$report; \
 	cat $$report; \
 	test $$failed -eq 0
+
+# Each own check on an input that is wrong on purpose, which it must fail
+# (scripts/bad_inputs.sh). It reads the routed levels and sign-off's outputs.
+checks-bad-inputs:
+	scripts/bad_inputs.sh

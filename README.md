@@ -142,6 +142,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the install
 | `make lane-final lane-views` | the lane to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/ddc_lane/views` |
 | `make top-final top-views` | the top to GDS, with its netlist and the SDC of both modes, then its hand-off views (LEF, Liberty per corner, SPEF, netlist, SDC) in `build/fulda_ddc/views` |
 | `make checks` | the project's own sign-off scripts on the final databases (`CHECK_STAGE=4_cts` for the clock stage) |
+| `make checks-bad-inputs` | each own check on an input made wrong on purpose, which it must fail (`scripts/bad_inputs.sh`, `runs/own_checks_bad_inputs.rst`) |
 | `make early` | `signoff run --early` at both levels |
 | `make signoff` | rebuilds both levels to GDS, then runs `signoff` on each and `make checks` |
 
