@@ -508,6 +508,19 @@ utl::info FLW 108 "$renamed output port nets renamed after their ports"
 # pins' box.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+# The resizer's timing repair starts the global router's view of the nets on
+# its own, and on some routed databases that view lacks a net: the first
+# cell swap on it then stops the session with signal 11 in
+# GlobalRouter::addDirtyNet (run top-16's eighth and ninth passes, and the
+# sixth pass of the make rebuild from run top-15's route, on the path from
+# u_lane3/acc_data[21] into u_estimator/acc_q[165]). Started explicitly
+# here, the incremental router reads every net first, and the same session
+# on the same database swapped 20 cells without a fault. repair_design stays
+# ahead of it, since under the incremental router it builds each net's
+# parasitics from the stored guides and stopped on a net whose guides reach
+# one of its 26 pins (RSZ-0074). The router is never ended: the stage makes
+# its own guides for the nets it routes again.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -800,16 +813,18 @@ if {[dict size $touched]} {
     utl::info FLW 94 "$guided nets given new route guides"
     # The router can stop with DRT-1231 on a pin next to a new cell, on a net
     # that was not touched: that net loses its wires too, and the route runs
-    # again. The pin is read from the stage's log.
+    # again.
     # The router's eleventh iteration on a routed top ran single-threaded
     # past 40 GB and stopped with signal 11 (run top-15, first fourth pass),
     # so each call ends after ten iterations and the route is called again
     # while violations are left.
-    set log_file $build/logs/$eco_output.log
     set drc_report $build/reports/${eco_output}_drc.rpt
     set calls 0
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
+        set route_output [utl::teeStringEnd]
+        if {!$failed} {
             incr calls
             set channel [open $drc_report]
             set violations [regexp -all -line {violation type} [read $channel]]
@@ -821,16 +836,19 @@ if {[dict size $touched]} {
         if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
             utl::error FLW 97 "detailed route of the ECO failed: $message"
         }
-        set channel [open $log_file]
+        # The pin is read from the router's output, which the session keeps
+        # beside the log: the log file did not yet hold the line when the
+        # error returned (the make rebuild's second pass found no pin there),
+        # and the error itself carries only the message's number. The router
+        # writes the hierarchy's divider escaped (u_x_exchange\/to_lane\[1\]
+        # ...), which the database's names do not have.
         set pin_name ""
-        foreach line [split [read $channel] "\n"] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-        }
-        close $channel
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name
+        regsub -all {\\/} $pin_name / pin_name
         set cut [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
         if {$pin_name eq "" || $inst eq "NULL"} {
-            utl::error FLW 98 "DRT-1231 on a pin that the log does not name ($pin_name)"
+            utl::error FLW 98 "DRT-1231 on a pin that the router's output does not name ($pin_name)"
         }
         set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
         utl::warn FLW 99 "no access point at $pin_name: net [$net getName] is routed again"
