@@ -28,8 +28,9 @@ from DEF, saw it. The ECO now raises
 the rule's spacing to the table's value for the rule's width (``FLW-0123``, 64 to 72
 database units on M6 and M7), reads every signal wire on M6 and M7 near the trunk and
 routes again each net closer than that to a trunk wire (``FLW-0125``: ``net10825``
-only). The tree stage still writes the old rule; a build from the floorplan gets the
-correction in its first ECO pass.
+only). The tree stage of run top-16 still wrote the old rule; the tree stage now sets
+the table's spacing itself (``FLW-0128``), and the ECO finds nothing left to raise
+(``runs/top_make_rebuild.rst``).
 
 Lanes' setup margin
 -------------------

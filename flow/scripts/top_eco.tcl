@@ -839,16 +839,20 @@ if {[dict size $touched]} {
         # The pin is read from the router's output, which the session keeps
         # beside the log: the log file did not yet hold the line when the
         # error returned (the make rebuild's second pass found no pin there),
-        # and the error itself carries only the message's number. The router
-        # writes the hierarchy's divider escaped (u_x_exchange\/to_lane\[1\]
-        # ...), which the database's names do not have.
+        # and the error itself carries only the message's number. The pin's
+        # name follows the last divider; the cell's name is looked up as the
+        # router writes it (u_x_exchange\/to_lane\[1\]..., as the database
+        # names that cell) and with its dividers unescaped.
         set pin_name ""
         regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name
-        regsub -all {\\/} $pin_name / pin_name
         set cut [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\/ /} $inst_name]]
+        }
         if {$pin_name eq "" || $inst eq "NULL"} {
-            utl::error FLW 98 "DRT-1231 on a pin that the router's output does not name ($pin_name)"
+            utl::error FLW 98 "DRT-1231 on a pin of no cell found in the database ($pin_name)"
         }
         set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
         utl::warn FLW 99 "no access point at $pin_name: net [$net getName] is routed again"
