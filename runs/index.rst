@@ -129,6 +129,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0
      - 4,768
      - ``lane_pin_width.rst``
+   * - lane-10, make from a clean clone at d9c5f85 (seven threads)
+     - ddc_lane
+     - GDS, views
+     - +4.3
+     - 0
+     - +0.1 (stage)
+     - 0
+     - 0 (router)
+     - 4,768
+     - ``top_make_rebuild.rst``
    * - top-1, modules kept
      - fulda_ddc
      - power grid (failed)
@@ -659,3 +669,53 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (deck), 0 (routing check)
      - 8,900.9
      - ``top_trunk_area_eco.rst``
+   * - top-17, run top-15's route, ECO passes 1 to 5 at d9c5f85
+     - fulda_ddc
+     - ECO (stopped in pass 6, signal 11)
+     - -45.4 (lanes' margins)
+     - -45.4
+     - +2.8
+     - n/a
+     - 0 (router)
+     - 8,887
+     - ``top_make_rebuild.rst``
+   * - top-17, ECO passes 6 to 9 at 585738f
+     - fulda_ddc
+     - ECO
+     - +10.4 (lanes' margins)
+     - 0.0
+     - +2.9
+     - n/a
+     - 0 (router)
+     - 8,888.6
+     - ``top_make_rebuild.rst``
+   * - top-17, final, sign-off
+     - fulda_ddc
+     - sign-off
+     - +10.4
+     - 0.0
+     - +2.9
+     - n/a
+     - 0 (deck), 0 (routing check)
+     - 8,888.6
+     - ``top_make_rebuild.rst``
+   * - top-18, make from a clean clone (seven threads), lane-10 views
+     - fulda_ddc
+     - detailed route
+     - -73.4
+     - -326.0
+     - -5.0
+     - 0
+     - 0 (router)
+     - 9,026.8
+     - ``top_make_rebuild.rst``
+   * - top-18, ECO pass 1
+     - fulda_ddc
+     - ECO (pass 2 stopped on FLW-0098 twice; restarted at b1d82c6)
+     - -34.1 (lanes' margins)
+     - n/a
+     - +2.4
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``top_make_rebuild.rst``

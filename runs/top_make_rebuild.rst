@@ -84,7 +84,7 @@ session's end). Commit ``585738f`` reads the pin from the router's output captur
 the session (``utl::teeStringBegin``); it also unescaped the divider in the cell's
 name, and the second pass of the rerun stopped with ``FLW-0098`` again, now naming the
 pin: the database names this cell with the escaped divider as well (``u_estimator``'s
-cells have a plain one). Commit ``FIXME_C3`` looks the cell up as the router writes it
+cells have a plain one). Commit ``b1d82c6`` looks the cell up as the router writes it
 and, failing that, with the divider unescaped.
 
 Run top-17
@@ -108,3 +108,46 @@ and 49.1% of the top's own area by the stage's count. Passes 1 to 5 ran with com
 ``d9c5f85`` and passes 6 to 9 with ``585738f``, so run top-17 too is the product of two
 versions of the ECO script; they differ in the incremental router's start ahead of
 ``repair_timing`` and in the reading of a DRT-1231 pin, which no pass of run top-17 met.
+
+``signoff run signoff/fulda_ddc.toml -j 14 --record`` in the clone on run top-17 gives
+SIGNOFF PASS with 28 checks passed (not applicable: lock, whose reference copy of the
+limits lies outside the clone, frozen, antenna, rebuilt, faults, record), in 19
+minutes:
+
+===========================  ==================  ==================
+Figure                       run top-16          run top-17
+===========================  ==================  ==================
+setup, func, SS / TT / FF    +11.9 / +200.2 /    +10.4 / +200.2 /
+                             +230.1 ps           +231.8 ps
+hold, func, FF / TT / SS     +2.5 / +5.7 /       +2.9 / +6.0 /
+                             +7.9 ps             +6.8 ps
+setup, shift, SS             +684.5 ps           +684.3 ps
+static IR drop VDD / VSS     1.39% / 1.53%       1.39% / 1.53%
+power                        160.9 mW            160.9 mW
+cell area                    8,900.9 um2         8,888.6 um2
+wire length                  789,174 um          787,067 um
+===========================  ==================  ==================
+
+The worst setup path at SS runs from ``u_decimator/part[0].hb1[3].u_sum/high_q[14]``
+to ``u_decimator/part[0].held_q[49]`` (+10.4 ps), and the worst hold path at FF from
+``u_decimator/part[0].hb1[2].u_sum/centre_q[13]`` to
+``lane[1].u_control/phase_copy.phase_q[11]`` (+2.9 ps). ``u_estimator/acc_q[165]``,
+whose path stopped the sixth pass, is not among the ten worst ``clk_core`` endpoints of
+the last pass's own report (``reports/6_eco_setup_end.rpt``, +10.4 to +20.5 ps with
+the lanes' margins).
+
+``runs/signoff.csv`` keeps run top-16's figures, since run top-16 is the signed-off top
+of this revision; run top-17's are in the table above.
+
+Run top-18
+----------
+
+The clean clone's top is routed: placement +44.7 ps of setup and -27.8 ps of hold
+(ideal clocks), clock tree +6.4 / +7.6 ps, global route after repair -136.8 / +2.2 ps,
+detailed route -73.4 / -5.0 ps at 49.6% of the top's own area (run top-15: -101.1 /
+-2.5 ps). Its first ECO pass read -34.1 ps of setup with the lanes' margins and +2.4 ps
+of hold, with both commit ``d9c5f85`` and ``585738f``. The second pass stopped twice on
+the DRT-1231 pin (above); the rebuild was started again at commit ``b1d82c6``, and its
+ECO runs from the first pass, since the stage's script changed. It had not ended when
+this revision was written, so the top has no complete rebuild by ``make`` from a clean
+checkout yet.

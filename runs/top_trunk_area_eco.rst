@@ -229,7 +229,12 @@ Known weaknesses
   removals (made in the database) avoid them, but ``repair_design``,
   ``repair_timing`` and the long-wire and useful-skew steps, which use the resizer,
   would stop a further pass wherever they found work. They found none in pass 9.
+  The same fault stopped the sixth pass of run top-17; the ECO now starts the
+  incremental global router ahead of ``repair_timing``, which avoided it there
+  (``runs/top_make_rebuild.rst``).
 - The database is the product of passes run with successive versions of
   ``flow/scripts/top_eco.tcl`` (passes 1 to 3 of run top-14,
   4 to 7 of run top-15, 8 and 9 here). ``make`` from a clean checkout runs all nine passes
-  with the version committed, and that build has not been run.
+  with the version committed; that build (run top-18) had not ended when this record
+  was last changed, and run top-17 reran the nine passes on run top-15's route
+  (``runs/top_make_rebuild.rst``).

@@ -44,13 +44,25 @@ nine-pass ECO on the routed database: passes 1 to 3 of run top-14, 4 to 7 of run
 spacing to the M6/M7 spacing table, removed 235 hold buffers beyond their margin and
 held the paths across the lane boundary to the margins that flat timing showed.
 
+`make` from a clean checkout (`runs/top_make_rebuild.rst`) reproduces the lane byte for
+byte: run lane-10's DEF, netlist, LEF and Liberty views are those of run lane-9. The
+top's nine ECO passes, rerun by the committed script on run top-15's route (run
+top-17), stopped in the sixth with signal 11 in the resizer's first cell swap; with the
+incremental global router started ahead of `repair_timing`, passes 6 to 9 ran through,
+and `signoff run signoff/fulda_ddc.toml` gives SIGNOFF PASS on run top-17 as well
+(setup +10.4 ps at SS, hold +2.9 ps at FF). The top rebuilt from a clean checkout (run
+top-18) is routed with no overflow and no routing violation, and its ECO had not ended
+when this revision was written.
+
 Open points: review row C1 in `doc/design_review.rst` (the wrapped exchange slot meets
-setup, by a margin that depends on placement); the database is the product of ECO
-passes run with successive versions of `flow/scripts/top_eco.tcl`, and `make` from a
-clean checkout, which runs all nine with the committed version, has not been run for
-the top; the resizer's edits stop with signal 11 on the top's databases from the
-seventh ECO pass on, so the ECO makes its late edits in the database itself
-(`runs/top_trunk_area_eco.rst`, Known weaknesses).
+setup, by a margin that depends on placement); the signed-off top databases (runs
+top-16 and top-17) are each the product of more than one version of
+`flow/scripts/top_eco.tcl`, and `make` from a clean checkout has not yet completed for
+the top (run top-18); the resizer's edits stopped with signal 11 in the global router's
+net callback on the routed top, which the incremental router's start ahead of
+`repair_timing` avoided on run top-17's last four passes, and the ECO still makes its
+hold buffers and their removal in the database itself (`runs/top_trunk_area_eco.rst`,
+Known weaknesses; `runs/top_make_rebuild.rst`).
 The SRAM
 Liberty is a typical-only view, so figures that rest on it are estimates.
 
