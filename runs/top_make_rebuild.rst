@@ -136,6 +136,15 @@ whose path stopped the sixth pass, is not among the ten worst ``clk_core`` endpo
 the last pass's own report (``reports/6_eco_setup_end.rpt``, +10.4 to +20.5 ps with
 the lanes' margins).
 
+``make checks`` in the clone on run top-17 with lane-9 (four threads) passes every own
+check: flat timing setup +10.4 ps at SS (func), hold +2.9 ps at FF and +6.8 ps at SS,
+shift setup +356.2 ps at SS; ``clk_core`` insertion 531.4 ps, skew 58.5 ps in the top
+and 69.2 ps block-wide, regional gate clock pins within 16.4 ps, ``clk_sub`` 130.7 to
+140.4 ps with 4.0 ps of skew; scan shift through all 56 top chains and 10 lane chains;
+the four-state reset simulation; utilisation 51.9% of the top's own area (9,005.3 um2
+of cells with fill and decap left out, limit 52%), plain channels of 4 and 12 um; SLVT
+8.0% of the top's cells.
+
 ``runs/signoff.csv`` keeps run top-16's figures, since run top-16 is the signed-off top
 of this revision; run top-17's are in the table above.
 
