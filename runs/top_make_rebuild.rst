@@ -157,6 +157,8 @@ detailed route -73.4 / -5.0 ps at 49.6% of the top's own area (run top-15: -101.
 -2.5 ps). Its first ECO pass read -34.1 ps of setup with the lanes' margins and +2.4 ps
 of hold, with both commit ``d9c5f85`` and ``585738f``. The second pass stopped twice on
 the DRT-1231 pin (above); the rebuild was started again at commit ``b1d82c6``, and its
-ECO runs from the first pass, since the stage's script changed. It had not ended when
-this revision was written, so the top has no complete rebuild by ``make`` from a clean
+ECO runs from the first pass, since the stage's script changed. Its first pass read
+-34.1 / +2.4 ps again, and in the second the router stopped on the same pin, which the
+stage now found (``FLW-0099``: its net loses its wires and the route runs again). The
+ECO had not ended when this revision was written, so the top has no complete rebuild by ``make`` from a clean
 checkout yet.
