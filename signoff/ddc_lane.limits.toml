@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: the routed cell area at 54%, plus 1%
+[[goal]]
+figure = "die_area_um2"
+max = 9410

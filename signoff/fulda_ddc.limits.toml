@@ -56,3 +56,8 @@ min = 8.0
 [[goal]]
 figure = "bench_out_samples_per_cycle"
 min = 2.0
+
+# outline at RTL freeze: a 6:1 strip with four lanes at 54% and the top's own cells and SRAMs at 52%, plus 1%
+[[goal]]
+figure = "die_area_um2"
+max = 69320
