@@ -27,7 +27,7 @@ set_input_delay -clock clk_sub -min 40 $samples
 set core_inputs [get_ports {ctl_* acc_sel[*] xi_data[*] yi_data[*]}]
 set_input_delay {*}$core_clock -max 355 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
-set core_outputs [get_ports {acc_data[*] xo_data[*] yo_data[*] bb_data[*] sts_*}]
+set core_outputs [get_ports {acc_data[*] xo_data[*] xo_next[*] yo_data[*] yo_next[*] bb_data[*] sts_*}]
 set_output_delay {*}$core_clock -max 400 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

@@ -4,6 +4,10 @@ module ddc_exchange #(
 ) (
     input  wire                  clk,
     input  wire [127:0]          lane_out,
+    // lane 3 is never a wrapping source
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0]           lane_next,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [4*IN_WIDTH-1:0] lane_in,
     output wire [127:0]          sent
 );
@@ -22,8 +26,7 @@ module ddc_exchange #(
         end
     endfunction
 
-    // first hop, placed below the sending lane, kept apart from the wrapped copies
-    // that take the same slot straight from the lane
+    // first hop, placed below the sending lane
     reg [127:0] send_q;
 
     (* keep *)
@@ -33,10 +36,28 @@ module ddc_exchange #(
 
     assign sent = send_q;
 
-    // second hop, placed below the receiving lane
+    // wrapped slot, first hop below the sending lane
+    // The lane sends its next slot 0 a cycle early on lane_next, so that no path runs
+    // from a lane pin to a register below another lane. Only lanes 0 to 2 wrap.
+    wire [47:0] next_q;
+
     genvar lane;
     genvar relative;
     genvar slot;
+    generate
+        for (lane = 0; lane < 3; lane = lane + 1) begin : from_lane
+            reg [15:0] early_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                early_q <= lane_next[16*lane +: 16];
+            end
+
+            assign next_q[16*lane +: 16] = early_q;
+        end
+    endgenerate
+
+    // second hop, placed below the receiving lane
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : to_lane
             for (relative = 1; relative < 4; relative = relative + 1) begin : from_relative
@@ -50,13 +71,13 @@ module ddc_exchange #(
                         reg  [15:0] hold_q;
 
                         // a wrapping source holds the next stream samples in the opposite
-                        // slot, and its next-cycle slot 0 skips the first hop to catch up.
+                        // slot, and its next-cycle slot 0 comes from lane_next
                         if (!WRAPS) begin : direct
                             assign source_value = send_q[32*SOURCE + 16*slot +: 16];
                         end else if (slot == 0) begin : swapped
                             assign source_value = send_q[32*SOURCE + 16 +: 16];
                         end else begin : next_cycle
-                            assign source_value = lane_out[32*SOURCE +: 16];
+                            assign source_value = next_q[16*SOURCE +: 16];
                         end
 
                         // keep each copy apart, or synthesis merges the copies of one source

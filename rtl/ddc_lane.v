@@ -24,8 +24,10 @@ module ddc_lane (
     input  wire [1:0]  acc_sel,
     output wire [47:0] acc_data,
     output reg  [31:0] xo_data,
+    output wire [15:0] xo_next,
     input  wire [95:0] xi_data,
     output reg  [31:0] yo_data,
+    output wire [15:0] yo_next,
     input  wire [63:0] yi_data,
     output wire [63:0] bb_data,
     output wire        sts_ready,
@@ -200,11 +202,16 @@ module ddc_lane (
     );
 
     // stages 5 to 7: exchange out, own x kept to meet xi_data
-    reg [31:0] own_6;
-    reg [31:0] own_7;
+    wire [31:0] x_out = word_on[4] ? x : 32'd0;
+    reg  [31:0] own_6;
+    reg  [31:0] own_7;
+
+    // xo_next is the next cycle's slot 0 of xo_data, for the wrapped exchange slot.
+    // The product register has no clear, so the port shares the word_on gate of xo_data.
+    assign xo_next = x_out[15:0];
 
     always @(posedge clk_datapath) begin
-        xo_data <= word_on[4] ? x : 32'd0;
+        xo_data <= x_out;
         own_6 <= xo_data;
         own_7 <= own_6;
     end
@@ -234,6 +241,8 @@ module ddc_lane (
         .skew       (skew),
         .corrected  (y)
     );
+
+    assign yo_next = y[15:0];
 
     always @(posedge clk_datapath) begin
         yo_data <= y;

@@ -114,8 +114,10 @@ module fulda_ddc (
 
     // lane boundary
     wire [127:0] xo_data;
+    wire [63:0]  xo_next;
     wire [383:0] xi_data;
     wire [127:0] yo_data;
+    wire [63:0]  yo_next;
     wire [255:0] yi_data;
     wire [255:0] bb_data;
     wire [191:0] acc_data;
@@ -334,19 +336,21 @@ module fulda_ddc (
     ddc_exchange #(
         .NEIGHBOURS_ONLY (0)
     ) u_x_exchange (
-        .clk      (clk_core),
-        .lane_out (xo_data),
-        .lane_in  (xi_data),
-        .sent     (x_sent)
+        .clk       (clk_core),
+        .lane_out  (xo_data),
+        .lane_next (xo_next),
+        .lane_in   (xi_data),
+        .sent      (x_sent)
     );
 
     ddc_exchange #(
         .NEIGHBOURS_ONLY (1)
     ) u_y_exchange (
-        .clk      (clk_core),
-        .lane_out (yo_data),
-        .lane_in  (yi_data),
-        .sent     (y_sent)
+        .clk       (clk_core),
+        .lane_out  (yo_data),
+        .lane_next (yo_next),
+        .lane_in   (yi_data),
+        .sent      (y_sent)
     );
 
     // decimator and output
@@ -528,8 +532,10 @@ module fulda_ddc (
         .acc_sel       (lane[0].acc_sel),
         .acc_data      (acc_data[47:0]),
         .xo_data       (xo_data[31:0]),
+        .xo_next       (xo_next[15:0]),
         .xi_data       (xi_data[95:0]),
         .yo_data       (yo_data[31:0]),
+        .yo_next       (yo_next[15:0]),
         .yi_data       (yi_data[63:0]),
         .bb_data       (bb_data[63:0]),
         .sts_ready     (sts_ready[0]),
@@ -564,8 +570,10 @@ module fulda_ddc (
         .acc_sel       (lane[1].acc_sel),
         .acc_data      (acc_data[95:48]),
         .xo_data       (xo_data[63:32]),
+        .xo_next       (xo_next[31:16]),
         .xi_data       (xi_data[191:96]),
         .yo_data       (yo_data[63:32]),
+        .yo_next       (yo_next[31:16]),
         .yi_data       (yi_data[127:64]),
         .bb_data       (bb_data[127:64]),
         .sts_ready     (sts_ready[1]),
@@ -600,8 +608,10 @@ module fulda_ddc (
         .acc_sel       (lane[2].acc_sel),
         .acc_data      (acc_data[143:96]),
         .xo_data       (xo_data[95:64]),
+        .xo_next       (xo_next[47:32]),
         .xi_data       (xi_data[287:192]),
         .yo_data       (yo_data[95:64]),
+        .yo_next       (yo_next[47:32]),
         .yi_data       (yi_data[191:128]),
         .bb_data       (bb_data[191:128]),
         .sts_ready     (sts_ready[2]),
@@ -636,8 +646,10 @@ module fulda_ddc (
         .acc_sel       (lane[3].acc_sel),
         .acc_data      (acc_data[191:144]),
         .xo_data       (xo_data[127:96]),
+        .xo_next       (xo_next[63:48]),
         .xi_data       (xi_data[383:288]),
         .yo_data       (yo_data[127:96]),
+        .yo_next       (yo_next[63:48]),
         .yi_data       (yi_data[255:192]),
         .bb_data       (bb_data[255:192]),
         .sts_ready     (sts_ready[3]),

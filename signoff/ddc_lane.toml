@@ -38,7 +38,7 @@ name = ["ctl_*", "acc_sel", "xi_data", "yi_data", "scan_in"]
 input_ns = [0.0, 0.355]
 
 [[timing.port]]
-name = ["acc_data", "xo_data", "yo_data", "bb_data", "sts_*", "scan_out"]
+name = ["acc_data", "xo_data", "xo_next", "yo_data", "yo_next", "bb_data", "sts_*", "scan_out"]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]

@@ -25,7 +25,7 @@ spread_pins $west south $edge_margin [expr {$middle - $clock_gap}] M5
 
 # south edge, east half: exchange and baseband
 set east {}
-foreach bus {{xo_data 32} {xi_data 96} {yo_data 32} {yi_data 64} {bb_data 64}} {
+foreach bus {{xo_data 32} {xo_next 16} {xi_data 96} {yo_data 32} {yo_next 16} {yi_data 64} {bb_data 64}} {
     lappend east {*}[bus_bits {*}$bus]
 }
 spread_pins $east south [expr {$middle + $clock_gap}] [expr {$die_width - $edge_margin}] M5
