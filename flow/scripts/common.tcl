@@ -41,12 +41,14 @@ proc place_fixed {inst x y} {
     set width [[$inst getMaster] getWidth]
     set target_x [ord::microns_to_dbu $x]
     set target_y [ord::microns_to_dbu $y]
+    # A cut row has several segments at one height: the one that holds x.
     set chosen_row ""
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] <= $target_y && $target_y < [$box yMax]} {
-            set chosen_row $row
-            break
+            if {$chosen_row eq "" || ([$box xMin] <= $target_x && $target_x < [$box xMax])} {
+                set chosen_row $row
+            }
         }
     }
     if {$chosen_row eq ""} {

@@ -140,7 +140,7 @@ source flow/scripts/lane_clocks.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 13
 detailed_placement
 optimize_mirroring
 check_placement -verbose

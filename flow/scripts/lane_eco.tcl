@@ -14,9 +14,11 @@ source flow/scripts/report.tcl
 source flow/scripts/lane_area.tcl
 
 # hold by threshold swap
-# Every cell on a failing hold path that is not a register is moved to the
-# regular threshold. A cell keeps its footprint and pins, so the routed wires
-# stay valid and no net is routed again.
+# Every cell on a hold path under 6 ps that is not a register is moved to the
+# regular threshold. Flat timing reads hold inside the lane 4 to 6 ps worse
+# than the lane alone, so the lane keeps that margin. A cell keeps its
+# footprint and pins, so the routed wires stay valid and no net is routed
+# again.
 proc regular_threshold {master} {
     if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} regular]} {
         return ""
@@ -26,9 +28,9 @@ proc regular_threshold {master} {
 
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
-    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 6 \
         -group_path_count 1000 -endpoint_path_count 1]
-    utl::info FLW 80 "round $round: [llength $failing] hold endpoints below 0 ps"
+    utl::info FLW 80 "round $round: [llength $failing] hold endpoints below 6 ps"
     if {![llength $failing]} break
     set changed 0
     foreach path_end $failing {

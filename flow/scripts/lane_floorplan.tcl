@@ -3,12 +3,27 @@ set input $::env(FLOW_DIR)/synth.v
 source flow/scripts/read_design.tcl
 
 # outline
-# The core holds the synthesised cell area with 20% growth for scan, repair
-# and the clock tree at 54%, in the 104:66 shape of the lane's region:
-# 4,140 um2 x 1.2 / 0.54 = 9,200 um2, a core of 2,230 sites by 283 rows.
-set die_width 122.58
-set die_height 78.57
+# The core holds the routed cell area at the 54% target, in whole rows and
+# sites and in the 104:66 shape of the lane's region. The routed area is the
+# synthesised area times the growth of run lane-9 (4,236.4 um2 synthesised,
+# 4,800.8 um2 routed with scan, repair, tree and taps), with 1% added for the
+# change in cell area between runs.
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set routed_growth [expr {4800.8 / 4236.4}]
+set core_area [expr {$cell_area * $routed_growth * 1.01 / 0.54}]
+set site_width 0.054
+set row_height 0.27
+set rows [expr {int(ceil(sqrt($core_area * 66.0 / 104.0) / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_margin 1.08
+set die_width [expr {$sites * $site_width + 2 * $core_margin}]
+set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+utl::info FLW 129 [format "cells %.1f um2, core %d sites by %d rows, outline %.3f x %.3f um" \
+    $cell_area $sites $rows $die_width $die_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin \

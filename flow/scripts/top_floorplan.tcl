@@ -4,28 +4,53 @@ set input $::env(FLOW_DIR)/synth.v
 source flow/scripts/read_design.tcl
 
 # outline
-# The strip is as tall as the lane row with its south and north bands, and
-# as long as the west block and the four lanes with their channels.
+# The strip is 6:1 and as tall as the lane row with its south and north
+# bands. The core outside the lanes and their halos holds the top's own
+# routed cells and the memories at the 52% target. The routed cell area is
+# the synthesised area times the growth of run top-16 (7,054.7 um2
+# synthesised, 9,017.6 um2 routed with scan, trees, repair and taps), and 1%
+# is added for the change in cell area between runs. The south band takes
+# the rows that this height needs beyond the lanes, and the west block the
+# length beyond the lanes and their channels.
 set lane_master [[ord::get_db] findMaster ddc_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
-# The west block and the south band are 8.1 um (150 sites) and 1.35 um
-# (5 rows) larger than in run top-9, whose 55.3% top utilisation after the
-# clock tree stood over the 52% limit; the outline that the frozen cell area
-# needs is derived in the specification (Outline at RTL freeze).
-set west_block 143.1
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {$master eq $lane_master} continue
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set own_area [expr {($cell_area * 9017.6 / 7054.7 + $memory_area) * 1.01 / 0.52}]
+
 set lane_channel 4.0
-set south_band 25.35
 set north_band 2.0
 set macro_halo 1.0
 set core_margin 1.08
 set east_margin 1.0
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {$west_block + 4 * $lane_width + 3 * $lane_channel + $east_margin + $core_margin}]
-set die_width [expr {ceil($die_width / $site_width - 0.01) * $site_width}]
-set rows [expr {ceil(($south_band - $core_margin + $lane_height + $macro_halo + $north_band) / $row_height - 0.01)}]
-set die_height [expr {2 * $core_margin + $rows * $row_height}]
+set lane_boxes [expr {4 * ($lane_width + 2 * $macro_halo) * ($lane_height + 2 * $macro_halo)}]
+set lane_rows [expr {int(ceil(($lane_height + $macro_halo + $north_band) / $row_height))}]
+set rows $lane_rows
+while {1} {
+    set die_height [expr {2 * $core_margin + $rows * $row_height}]
+    set die_width [expr {ceil(6.0 * $die_height / $site_width - 0.01) * $site_width}]
+    set free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $lane_boxes}]
+    if {$free >= $own_area} break
+    incr rows
+}
+set south_band [expr {$core_margin + ($rows - $lane_rows) * $row_height}]
+set west_block [expr {$die_width - 4 * $lane_width - 3 * $lane_channel - $east_margin - $core_margin}]
+set west_block [expr {floor($west_block / $site_width + 0.01) * $site_width}]
+utl::info FLW 130 [format "own area %.1f um2 at 52%%, %.1f um2 free; west block %.2f um, south band %.2f um" \
+    $own_area $free $west_block $south_band]
 utl::info FLW 55 [format "outline %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \

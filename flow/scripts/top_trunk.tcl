@@ -26,4 +26,21 @@ set root_height [expr {round(1.62 * $dbu)}]
 odb::dbBlockage_create $block \
     [expr {$drop_x - $root_width / 2}] [expr {$trunk_y - $root_height / 2}] \
     [expr {$drop_x + $root_width / 2}] [expr {$trunk_y + $root_height / 2}]
+# Taps under the root buffer's site would sit in a blockage, where the
+# placement check finds them outside the rows, so they move to the first
+# free site east of it.
+set blockage_x0 [expr {$drop_x - $root_width / 2}]
+set blockage_x1 [expr {$drop_x + $root_width / 2}]
+set blockage_y0 [expr {$trunk_y - $root_height / 2}]
+set blockage_y1 [expr {$trunk_y + $root_height / 2}]
+foreach inst [$block getInsts] {
+    if {![string match TAP_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $blockage_x0 || [$box xMin] >= $blockage_x1 \
+            || [$box yMax] <= $blockage_y0 || [$box yMin] >= $blockage_y1} continue
+    $inst setPlacementStatus PLACED
+    place_fixed $inst [expr {[ord::dbu_to_microns $blockage_x1] + 0.054}] [ord::dbu_to_microns [$box yMin]]
+    $inst setPlacementStatus LOCKED
+    utl::info FLW 132 "[$inst getName] moved east of the root buffer's site"
+}
 utl::info FLW 53 "clk_core trunk: drop at x = [ord::dbu_to_microns $drop_x] um, arms at y = [ord::dbu_to_microns $trunk_y] um"
