@@ -32,6 +32,13 @@ model-test:
 acc-gate:
 	tests/run_bench.sh --acc-gate --build build/acc_gate
 
+exchange-latency:
+	tests/run_bench.sh --exchange --build build/exchange_latency
+
+# passes only when the exchange check fails on a copy with one register more
+exchange-latency-bad:
+	tests/run_bench.sh --exchange-bad --build build/exchange_latency
+
 # physical flow
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
@@ -66,7 +73,7 @@ signoff: lane-final lane-views top-final
 # continuous integration
 # Each step runs in a make of its own and leaves its verdict in build/ci/STEP.result, so one failure leaves the
 # others to run and be counted. The bench steps run beside the flow, whose steps keep their order.
-CI_STEPS := lint model-test acc-gate function-ddc_lane function-fulda_ddc lane-place mutants-fulda_ddc mutants-ddc_lane \
+CI_STEPS := lint model-test acc-gate exchange-latency function-ddc_lane function-fulda_ddc lane-place mutants-fulda_ddc mutants-ddc_lane \
 	floorplan-ddc_lane early-ddc_lane lane-placed-views top-synth early-fulda_ddc
 CI_CHECKS := lock,design,bench
 CI_JOBS ?= 3
@@ -99,6 +106,7 @@ build/ci/early-fulda_ddc.result: | build/ci/top-synth.result
 ci-lint: lint
 ci-model-test: model-test
 ci-acc-gate: acc-gate
+ci-exchange-latency: exchange-latency
 ci-lane-place: lane-place
 ci-lane-placed-views: lane-placed-views
 

@@ -11,22 +11,25 @@ A case whose bad input cannot be made counts as failed.
 Bad inputs
 ----------
 
-=====================  ============================================================
-Check                  Bad input
-=====================  ============================================================
-``check_slvt.tcl``     the routed lane with every cell that has an SLVT twin in SLVT
-``check_utilisation``  the routed lane with its core a fifth lower (same cells)
-``check_floorplan``    the same database
-``scan_shift.sh``      the routed lane with one scan flop's SE tied low by a new
-                       TIELO cell, so that in shift it takes D instead of SI
-``reset_x.sh``         a copy of the RTL in which ``u_output``'s ``valid_q`` (the
-                       ``out_valid`` register) has no reset and holds its value
-``flat_spef.py``       the lane's SS SPEF cut off after half its lines
-``flat_timing.tcl``    the flat SPEF stitched from a lane SPEF whose ``*R_UNIT`` reads
-                       ``1 KOHM`` for ``1 OHM`` (every lane resistance a thousand
-                       times too large); func mode at SS
-``trunk_report.tcl``   the same flat SPEF
-=====================  ============================================================
+=========================  ============================================================
+Check                      Bad input
+=========================  ============================================================
+``check_slvt.tcl``         the routed lane with every cell that has an SLVT twin in SLVT
+``check_utilisation``      the routed lane with its core a fifth lower (same cells)
+``check_floorplan``        the same database
+``scan_shift.sh``          the routed lane with one scan flop's SE tied low by a new
+                           TIELO cell, so that in shift it takes D instead of SI
+``reset_x.sh``             a copy of the RTL in which ``u_output``'s ``valid_q`` (the
+                           ``out_valid`` register) has no reset and holds its value
+``flat_spef.py``           the lane's SS SPEF cut off after half its lines
+``flat_timing.tcl``        the flat SPEF stitched from a lane SPEF whose ``*R_UNIT`` reads
+                           ``1 KOHM`` for ``1 OHM`` (every lane resistance a thousand
+                           times too large); func mode at SS
+``trunk_report.tcl``       the same flat SPEF
+``exchange_latency_tb.v``  a copy of the RTL with one more register behind the
+                           wrapped slot of ``u_x_exchange`` that lane 3 takes from
+                           lane 0 (relative 1, slot 1)
+=========================  ============================================================
 
 Result
 ------
@@ -53,6 +56,16 @@ input was not bad, and flat timing and the trunk report passed on it with the fi
 of run top-16 (530.7 ps insertion). The script reported the three cases as failed, and
 the input was changed to the resistance unit.
 
+The exchange case needs only the RTL, so it has a target of its own. ``make
+exchange-latency-bad`` copies ``rtl/`` to ``build/exchange_latency/exchange_bad/rtl``,
+adds the register with ``sed``, builds ``tests/exchange_latency_tb.v`` on the copy and
+runs ``+test=workload``. It passes only when the check reports that slot at four
+cycles and no other fault, about 2 minutes on four threads::
+
+   EXCHANGE FAIL x lane 3 relative 1 slot 1: 4 cycles (at most 3)
+   EXCHANGE FAIL faults: 1
+   exchange_bad PASS: the check fails on the copy with one register more
+
 Earlier failures of the same checks on real inputs are in the run records: flat timing
 on run top-15 (-52.0 ps) and on lane-8 with top-13 (-90.9 ps), the trunk report on
 lane-8 with top-13 (148.6 ps block-wide skew) and on a netlist with the estimator's
@@ -62,4 +75,5 @@ chains (``runs/top_routed_eco.rst``, ``runs/top_trunk_area_eco.rst``).
 
 Not covered: the bad inputs are made from the lane alone (databases) or the lane's
 parasitics in the flat stitch; no case makes a bad top database. The script needs the
-routed levels and sign-off's outputs, so it is not part of ``make ci``.
+routed levels and sign-off's outputs, so it is not part of ``make ci``. CI runs the
+exchange check on the RTL (``make exchange-latency``) but not its bad case.
