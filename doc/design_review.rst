@@ -24,8 +24,8 @@ are the functions of ``model/test_model.py``.
        wrong samples at every TAPS.
      - high
      - Relative lane order (lane *k* sees sample 8m+k+q+4s). The top swaps the slots
-       of a wrapping source and passes its next-cycle sample through one register
-       fewer.
+       of a wrapping source and takes its next-cycle sample from the source's next
+       port, one cycle early.
      - ``+test=impulse`` at TAPS 5, 9 and 13. Model test
        ``test_sample_order_and_exchange``.
    * - R2
@@ -142,20 +142,20 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        Its wire runs up to about 500 um inside the 400 ps left after the lane's output
        budget, and a buffered wire at 0.735 ps/um misses that by about 80 ps.
      - high
-     - Open, no RTL change yet. The placer puts the wrapped-slot registers between
-       the lanes, and the routed runs meet these paths: the worst, from ``u_lane0``
-       into ``u_y_exchange/to_lane[3].from_relative[1].used.to_slot[1].hold_q[0]``,
-       has +140.7 ps of setup at SS in run top-13, +10.3 ps in run top-14 and +7.6 ps
-       in run top-15 and the eighth ECO pass of run top-16, where it was the top's
-       worst path, and flat timing read -5.1 ps there. The ninth pass moved five
-       cells of it to SLVT; its sign-off has the path above +14.1 ps and flat timing
-       passes. The margin depends on placement, so the proposed fix (register the
-       wrapped slot below the sending lane as well and build the window one stage
-       later) stays open.
-     - Sign-off slack check of runs top-13 to top-16 (every path meets setup at SS),
-       with the wrapped-slot paths read from sign-off's parasitics, and flat timing
-       (``scripts/flat_timing.tcl``) of run top-16 (``runs/top_memory_clocks_eco.rst``,
-       ``runs/top_trunk_area_eco.rst``).
+     - Fixed in the RTL. Each lane sends its next slot 0 one cycle early on
+       ``xo_next`` and ``yo_next``, and each network takes it into a register below
+       the sending lane and then into the register below the receiving lane. The
+       wrapped slot takes three cycles like the others, and every path from a lane pin
+       ends at a top register below that lane. Runs top-13 to top-16 met the old path
+       with a margin that depended on placement (+14.1 ps at SS after the ninth ECO
+       pass of run top-16 moved five of its cells to SLVT). No layout of the changed
+       RTL has been built yet.
+     - ``tests/exchange_latency_tb.v`` (``make exchange-latency``). On
+       ``+test=workload`` each of the 40 slots of both networks matches its source
+       pin at one lag only, three cycles, and the next ports equal the next cycle's
+       slot 0 through ``+test=disable``, ``+test=resets`` and ``+test=reset_random``.
+       ``make exchange-latency-bad`` shows the check failing at four cycles on a copy
+       with one register more.
    * - C2
      - The derivative output saturates at 16 bits with the scale of x, so a
        full-scale tone above about 0.16 of the sample rate clips d. At 0.25 of the

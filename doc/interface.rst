@@ -224,8 +224,8 @@ sample 8\ *m*\ +\ *k*\ +\ *q*\ +4\ *s*. For *k*\ +\ *q* < 4 it is slot *s* of la
 *k*\ +\ *q* in the same word. For *k*\ +\ *q* ≥ 4 the source lane is
 *k*\ +\ *q*\ -4, relative slot 0 is its slot 1 of the same word, and relative slot 1
 is its slot 0 of the next word. The top therefore swaps the slots of a wrapping source
-and passes the next-word sample through one register fewer, so all lanes receive their
-relative vector at the same latency.
+and takes the next-word sample from the source's next port, one cycle before it reaches
+``xo_data``, so all lanes receive their relative vector at the same latency.
 
 Arithmetic
 ----------
@@ -365,7 +365,8 @@ Ports
 ~~~~~
 
 Lane inputs on clk_core go straight into a register, and lane outputs come
-straight from a register. The budgets at the lane pins are given in the specification
+straight from a register, except ``xo_next``, which passes the enable gate of
+``xo_data``. The budgets at the lane pins are given in the specification
 under Port budgets of the lane.
 
 .. list-table::
@@ -499,6 +500,13 @@ under Port budgets of the lane.
      - clk_core
      - S
      - Gain-corrected samples *x*, {slot 1, slot 0}, stage 5.
+   * - ``xo_next``
+     - out
+     - 16
+     - clk_core
+     - S
+     - Slot 0 of the next word, stage 4. ``xo_next`` in cycle *c* equals
+       ``xo_data[15:0]`` in cycle *c*\ +1.
    * - ``xi_data``
      - in
      - 96
@@ -511,6 +519,13 @@ under Port budgets of the lane.
      - clk_core
      - S
      - Corrected samples *y*, {slot 1, slot 0}, stage 16.
+   * - ``yo_next``
+     - out
+     - 16
+     - clk_core
+     - S
+     - Slot 0 of the next word, stage 15. ``yo_next`` in cycle *c* equals
+       ``yo_data[15:0]`` in cycle *c*\ +1.
    * - ``yi_data``
      - in
      - 64
@@ -606,7 +621,7 @@ cycle *r*\ +\ *t*. The reference model uses the same numbers.
    * - 3
      - Gain product, carry-save rows
    * - 4
-     - *x*
+     - *x*, slot 0 also at ``xo_next``
    * - 5
      - ``xo_data`` port register
    * - 6, 7
@@ -619,7 +634,7 @@ cycle *r*\ +\ *t*. The reference model uses the same numbers.
    * - 13, 14
      - Skew product, carry-save rows, then product
    * - 15
-     - *y*
+     - *y*, slot 0 also at ``yo_next``
    * - 16
      - ``yo_data`` port register, and the cos and sin register of the mixer
    * - 17, 18
@@ -644,9 +659,11 @@ The exchange passes each sample through two top registers, one placed below the
 sending lane and one below the receiving lane. The relative vector of cycle *m* is at
 the receiving lane's ``xi_data`` pins two cycles after the source words are at the
 sending lanes' ``xo_data`` pins. A wrapped relative slot 1 is the source's slot 0 of
-word *m*\ +1, which leaves the source one cycle later and passes through the register
-below the receiving lane only. The corrected-vector network from ``yo_data`` to
-``yi_data`` has the same structure.
+word *m*\ +1, which is at the source's ``xo_next`` pins in the same cycle as word *m*
+is at its ``xo_data`` pins, and passes through two top registers in the same way.
+Lane 3 is never a wrapping source, so its ``xo_next`` and ``yo_next`` are left open.
+The corrected-vector network from ``yo_data`` and ``yo_next`` to ``yi_data`` has the
+same structure.
 
 Corrections
 ~~~~~~~~~~~
@@ -739,9 +756,15 @@ off, and the ports carry zero in these cycles:
    * - Port
      - Stage
      - Zero in cycles
+   * - ``xo_next``
+     - 4
+     - *c*\ +5 to *e*\ +4
    * - ``xo_data``
      - 5
      - *c*\ +6 to *e*\ +5
+   * - ``yo_next``
+     - 15
+     - *c*\ +16 to *e*\ +15
    * - ``yo_data``
      - 16
      - *c*\ +17 to *e*\ +16

@@ -294,9 +294,10 @@ Levels and ports
 
 The lane has ``clk_sub``, ``rst_sub_n``, ``sub_data`` and ``sub_valid`` on its north
 edge and every other port on its south edge, ordered by bus so that the top's wiring is
-short. Every lane input on ``clk_core`` goes first into a flop and every lane output
-comes straight from a flop. The top drives each lane input from a flop placed below that
-lane and takes each lane output into a flop placed below it.
+short. Every lane input on ``clk_core`` goes first into a flop, and every lane output
+comes straight from a flop except ``xo_next`` (see Exchange reach). The top drives each
+lane input from a flop placed below that lane and takes each lane output into a flop
+placed below it.
 
 Floorplan
 ---------
@@ -531,6 +532,24 @@ below the sending lane (stage 6) and a top register below the receiving lane (st
 7), and is taken into the receiving lane's window register (stage 8). It reaches every
 lane three cycles after leaving its own, which meets the three-cycle requirement.
 
+A wrapped relative slot 1 is slot 0 of the source's next word, which is still at
+stage 4 when the current word is at stage 5. The lane therefore sends its stage-4 slot
+0 on ``xo_next``, and the top takes it into a register of its own below the sending
+lane and then into the register below the receiving lane. The wrapped slot passes two
+top registers like every other slot and reaches the window register three cycles after
+it leaves the lane. Every path that starts at a lane pin ends at a top register below
+that lane, so the long wires between the lanes run from a top register to a top
+register with the whole period. The corrected-vector network does the same with
+``yo_next``, which comes from the stage-15 *y* register. Nothing wraps from lane 3, so
+its next ports are left open at the top.
+
+``xo_next`` passes one AND gate after its register. The stage-4 *x* register is the
+product register of the gain multiplier, which has no clear, so an off word is zeroed
+after it by the same ``word_on`` gate that feeds the ``xo_data`` register. Zeroing the
+word at the multiplier input instead would clear *x* only after the multiplier's two
+stages, so ``xo_next`` would not follow the next cycle's ``xo_data`` in the first
+cycles of a core reset. The gate adds one cell level to the lane's 464 ps output path.
+
 The lanes start at x = 135, 261.58, 388.16 and 514.74 um. In the placed top the
 longest exchange hop, from lane 0 to lane 3, is about 324 um, and the path from the
 register file in the west block to lane 3 is about 400 um. Both exceed the 300 um that
@@ -553,19 +572,20 @@ The lane is timed on its own with budgets at its pins, taken against its mean
      - input delay 40% (355 ps), minimum 0
      - Driven from a top register placed below the lane, at most half a lane width
        from the pin, with the top's clock skew against the lane.
-   * - ``clk_core`` outputs (``xo_data``, ``yo_data``, ``bb_data``, ``acc_data``,
-       ``sts_*``)
+   * - ``clk_core`` outputs (``xo_data``, ``xo_next``, ``yo_data``, ``yo_next``,
+       ``bb_data``, ``acc_data``, ``sts_*``)
      - output delay 45% (400 ps), minimum 0
-     - The wrapped exchange hop starts at these pins and ends at a top register, with
-       the skew against the lane.
+     - Taken into a top register placed below the lane, at most half a lane width
+       from the pin, with the top's clock skew against the lane.
    * - ``sub_data``, ``sub_valid``
      - input delay 40 to 375 ps against the lane's ``clk_sub`` pin
      - The block-level window of 60 to 355 ps, widened by 20 ps each way for the
        different port buffers of data and clock in the north band.
 
 Both kinds of lane port path are single paths from a flop to a pin or from a pin to a
-flop. They cross at most the 122.58 um width of the lane and keep 464 ps (outputs) and
-509 ps (inputs) of the period after the 25 ps uncertainty. The top's paths need most
+flop, with one AND gate on ``xo_next``. They cross at most the 122.58 um width of the
+lane and keep 464 ps (outputs) and 509 ps (inputs) of the period after the 25 ps
+uncertainty. The top's paths need most
 of the period for wire. Hold across the boundary is repaired at the top, and the lane
 is hold-clean with a zero outside delay.
 
