@@ -5,16 +5,16 @@ source flow/scripts/read_design.tcl
 # outline
 # The core holds the routed cell area at the 54% target, in whole rows and
 # sites and in the 104:66 shape of the lane's region. The routed area is the
-# synthesised area times the growth of run lane-9 (4,236.4 um2 synthesised,
-# 4,800.8 um2 routed with scan, repair, tree and taps), with 1% added for the
-# change in cell area between runs.
+# synthesised area times the growth of run lane-13 (4,266.1 um2 synthesised,
+# 4,810.2 um2 routed with scan, repair, tree and taps), with 0.5% added for
+# the change in cell area between runs.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set routed_growth [expr {4800.8 / 4236.4}]
-set core_area [expr {$cell_area * $routed_growth * 1.01 / 0.54}]
+set routed_growth [expr {4810.2 / 4266.1}]
+set core_area [expr {$cell_area * $routed_growth * 1.005 / 0.54}]
 set site_width 0.054
 set row_height 0.27
 set rows [expr {int(ceil(sqrt($core_area * 66.0 / 104.0) / $row_height))}]

@@ -14,20 +14,23 @@ set stage 5_1_grt_before_repair
 source flow/scripts/report.tcl
 
 # repair on routed parasitics
-# The routed wires of long nets of high fanout switch up to 10% slower than
-# this estimate, so the slew and load limits get a margin. The eastern chains
-# end near the east edge and run over 100 um to their scan_out buffers in the
-# west half, so long wires are cut as well. The second pass takes the nets
-# that hold buffers have lengthened. Hold gets 13 ps here and in the tree
-# stage: with 10 ps the routed lane kept 3.8 ps (run lane-11) and with 15 ps
-# 10.3 ps for 786 more hold buffers (54.0% utilisation), and flat timing
-# reads hold inside the lane 4 to 6 ps worse than the lane alone.
+# The routed wires of long nets of high fanout switch slower than this
+# estimate, so the slew and load limits get a margin. With 20% for slew, the
+# 96 loads of one control net in the south-west corner of run lane-14 read up
+# to 331.9 ps once routed, against the 320 ps limit, so slew gets 30%. The
+# eastern chains end near the east edge and run over 100 um to their scan_out
+# buffers in the west half, so long wires are cut as well. The second pass
+# takes the nets that hold buffers have lengthened. Hold gets 13 ps here and
+# in the tree stage: with 10 ps the routed lane kept 3.8 ps (run lane-11) and
+# with 15 ps 10.3 ps for 786 more hold buffers (run lane-12, 54.0%
+# utilisation), and flat timing reads hold inside the lane 4 to 6 ps worse
+# than the lane alone.
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 13
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 60
 detailed_placement
 check_placement -verbose
 # At the derived outline the incremental router stopped with a wrapped edge
