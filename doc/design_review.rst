@@ -294,3 +294,80 @@ Rows marked open are not fixed in this revision and are listed as known weakness
      - ``+test=snapshot`` (an arm and a read presented together, a read accepted before
        an arm, and a lane error during back-to-back reads). The assertion is active in
        every bench run.
+
+Review of the exchange change
+-----------------------------
+
+The fix of row C1 changed the lane's ports and the exchange networks, so it was
+reviewed in the same way, by a reviewer who had no part in it and read only the
+requirements and the specification. The reviewer worked the cycle count of every slot
+of both networks for every lane, the stream order that each filter window and
+neighbour correlation then sees, the early ports' values through disable, reset and
+scan shift, the budgets of the new paths at both corners, the pin count of the lane's
+south edge, the scan chain lengths and the throughput, and found them to hold. The
+findings below are gaps in the specification. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification did not say on which clock the word flags run, nor when the
+       datapath gate closes. Read that way, a lane disabled in cycle c froze its
+       stage-4 word and flag once the gate closed, ``xo_next`` kept a stale sample, and
+       lanes 2 and 3 filtered it as a neighbour for the whole disable.
+     - medium
+     - Did not hold. The gate closes only after the last enabled word has left the
+       pipeline (``ddc_enable_sequence``), so every frozen flag is off and all four
+       exchange outputs hold zero. The specification (Exchange reach) now says so.
+     - ``make exchange-latency`` holds ``xo_next`` and ``yo_next`` to the next
+       cycle's slot 0 of ``xo_data`` and ``yo_data`` through ``+test=disable``,
+       ``resets`` and ``reset_random``. ``+test=disable`` checks the outputs with lane
+       2 disabled.
+   * - E2
+     - The specification said that every lane output except ``xo_next`` comes straight
+       from a flop, and gave neither the zeroing of ``yo_next`` nor the stage of
+       ``yo_data``. An off word could then leave a nonzero ``yo_next`` that a
+       neighbour's correlation multiplies.
+     - low
+     - Did not hold. The stage-15 *y* register is zeroed by its own word flag and
+       ``yo_data`` is registered from it at stage 16. The specification now states
+       both.
+     - ``make exchange-latency`` (as E1).
+   * - E3
+     - Only lane 0's ``yo_next`` seemed to carry a used sample, which would leave
+       32 top flops without a load.
+     - low
+     - Did not hold. Relative 3's slot 1 of each word is the lane's left neighbour of
+       slot 0 in the next word, so the next ports of lanes 0 to 2 are all used in the
+       corrected-vector network. The specification now says so.
+     - ``make exchange-latency``: the 16 slots of that network each match their source
+       at three cycles.
+   * - E4
+     - The Resets section said that every flop other than the synchronisers resets
+       synchronously, while the exchange text relies on the multiplier's product
+       register having no clear.
+     - low
+     - Wording fixed: only flops that have a reset take it synchronously, and the
+       datapath registers have none.
+     - none needed (text)
+   * - E5
+     - The specification gave the first plan's outline (639.41 x 106.65 um) and the
+       built one (647.5 x 108.0 um) without saying which holds.
+     - low
+     - The outlines are now derived at the floorplan, and Outline at RTL freeze gives
+       the derivation and the figures of runs lane-15 and top-21. The plan's table is
+       marked as the first plan's.
+     - ``flow/scripts/lane_floorplan.tcl``, ``flow/scripts/top_floorplan.tcl``
+   * - E6
+     - The lane utilisation of 51.3% given for the old outline did not follow from
+       run lane-7's 4,687.7 um2 over its 9,201.3 um2 core (50.9%).
+     - low
+     - The paragraph was replaced by the derivation, which gives run lane-9's measured
+       52.2% for the old outline.
+     - ``scripts/check_utilisation.tcl``

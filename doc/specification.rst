@@ -241,8 +241,9 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released through
 a two-stage synchroniser (``ddc_reset_sync``). Its two flops are the only flops with an
-asynchronous reset, and every other flop resets synchronously, because the ASAP7 scan
-flops have no asynchronous reset. The core reset is synchronised once in the top (``u_core_reset``) and
+asynchronous reset. Every other flop that has a reset takes it synchronously, because
+the ASAP7 scan flops have no asynchronous reset, and the datapath registers (the
+multiplier product registers among them) have none. The core reset is synchronised once in the top (``u_core_reset``) and
 sent to the lanes as ``ctl_rst`` through registers, and the top's own logic takes its
 reset through a chain of equal length, so both levels leave reset on the same cycle.
 While a domain is in reset every gate in it is open, so the flops behind the gate see
@@ -295,7 +296,8 @@ Levels and ports
 The lane has ``clk_sub``, ``rst_sub_n``, ``sub_data`` and ``sub_valid`` on its north
 edge and every other port on its south edge, ordered by bus so that the top's wiring is
 short. Every lane input on ``clk_core`` goes first into a flop, and every lane output
-comes straight from a flop except ``xo_next`` (see Exchange reach). The top drives each
+comes straight from a flop except ``xo_next``, which passes one AND gate (see Exchange
+reach). The top drives each
 lane input from a flop placed below that lane and takes each lane output into a flop
 placed below it.
 
@@ -436,15 +438,27 @@ The outline follows from the lane outline and the bands
      - core height + 2 x 1.08
      - 106.65
 
-The ratio is 6.0:1. The SRAMs (84 um) fit below the core height, so the lane row and
-not the SRAM sets the height. The top's own cells fill less than the 52% utilisation
+These are the figures of the first plan. The outlines that are built now are derived
+at the floorplan from the cell areas (see Outline at RTL freeze). The ratio is 6.0:1.
+The SRAMs (84 um) fit below the core height, so the lane row and not the SRAM sets the
+height. The top's own cells fill less than the 52% utilisation
 target of the area outside the lanes, because the strip is sized by the lanes. The top
 floorplan and placement run (``runs/top_placement.rst``) reports the measured figure.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outlines are checked again with the cell areas of the frozen RTL.
+The floorplan scripts derive both outlines from the synthesised cell area, so that a
+change of the RTL or of the flow moves the outline with it. The lane's core holds its
+routed cell area at the 54% target (``flow/scripts/lane_floorplan.tcl``). The routed
+area is the synthesised area times the growth through scan, the clock tree, repair and
+taps that run lane-13 measured, with 0.5% for the change in cell area between runs. The
+core keeps the 104:66 shape of the lane's region in whole rows and sites. The top's
+strip is 6:1, and its core outside the lanes and their 1 um halos holds the top's own
+routed cells and the SRAMs at the 52% target (``flow/scripts/top_floorplan.tcl``). The
+top's growth is that of run top-16, with 1% for change. The south band takes the rows
+that this height needs beyond the lane row, and the west block the length beyond the
+lanes and their channels. Both read the lane's size from its abstract.
 
 .. list-table::
    :header-rows: 1
@@ -453,41 +467,46 @@ The outlines are checked again with the cell areas of the frozen RTL.
    * - Item
      - Basis
      - Value
-   * - lane cell area, routed
-     - run lane-7, 34,148 cells without fill
-     - 4,687.7 um2
+   * - lane growth, synthesis to route
+     - run lane-13, 4,266.1 to 4,810.2 um2
+     - 1.128
    * - lane core at 54%
-     - 4,687.7 / 0.54
-     - 8,681 um2
+     - 4,266.1 um2 synthesised x 1.128 x 1.005 / 0.54
+     - 8,952 um2
    * - lane core, 104:66 shape
-     - 2,167 sites by 275 rows
-     - 117.02 x 74.25 um
-   * - lane outline at 54%
+     - 2,193 sites of 0.054 um by 280 rows of 0.27 um
+     - 118.42 x 75.60 um
+   * - lane outline
      - core and a 1.08 um margin on each side
-     - 119.18 x 76.41 um (9,107 um2)
-   * - top cells and SRAMs, after the clock tree
-     - run top-9, 9,005.5 + 5,617.9 um2
-     - 14,623 um2
+     - 120.58 x 77.76 um (9,376.5 um2)
+   * - top growth, synthesis to route
+     - run top-16, 7,054.7 to 9,017.6 um2
+     - 1.278
    * - top area outside the lanes and their halos, at 52%
-     - 14,623 / 0.52, against 26,437 um2 built
-     - 28,121 um2
-   * - top outline at 52%
-     - 1,684 um2 added to the built 68,193 um2, 6:1
-     - 647.5 x 107.9 um (69,877 um2)
+     - (7,080.4 um2 synthesised x 1.278 + 5,617.9 um2 of SRAMs) x 1.01 / 0.52
+     - 28,490 um2
+   * - lanes with their halos
+     - 4 x 122.58 x 79.76 um
+     - 39,108 um2
+   * - top outline, 6:1
+     - 390 rows, the fewest whose strip holds both
+     - 644.76 x 107.46 um (69,285.9 um2)
+   * - west block, south band
+     - the length and the rows beyond the lanes
+     - 148.34 um, 25.38 um
 
-The built lane outline (122.58 x 78.57 um, 9,631 um2) is 5.8% larger than the 54%
-target needs and places the lane at 51.3%. It is kept, because the top's floorplan,
-pins and trunk taps are placed against it, and a smaller lane would reopen both levels
-for 2.7 points of utilisation. The top's utilisation is counted by
-``scripts/check_utilisation.tcl`` over the core outside the lanes and their halos, with
-the SRAMs counted as cells, and reads 55.3% after the clock tree. The 52% target needs
-an outline about 8 um longer and 1.3 um taller. Routing repair at the top adds cells
-that are not known yet, so the top outline is decided on the routed figure, together
-with fewer hold buffers at the SRAM inputs. With each SRAM clocked one tree level ahead
-of the snapshot flops, the routed top of run top-14 reads 51.9% in the built
-647.5 x 108.0 um outline, which therefore stays. Its later ECO passes took it to 52.04%
-(run top-15) and, with the hold buffers beyond their margin removed, to 51.98% in the
-signed-off run top-16 (``runs/top_trunk_area_eco.rst``).
+The figures are those of the synthesis of run top-21 with run lane-15's abstract. The
+outline goals of the specification's limits are 9,410 um2 for the lane and 69,320 um2
+for the top. Each adds 1% to the area that the routed cells of runs lane-9 and top-16
+need at the targets, so a lane at its full allowance still fits a top under its goal.
+The lane's allowance here is 0.5%, because the changed RTL synthesised 0.7% larger
+(4,266.1 against 4,236.4 um2), most of it a different mapping of the same logic, and
+1% would have taken the lane to 9,472 um2. The routed lanes of runs lane-13 and lane-15
+read 53.2% and 53.8% in ``scripts/check_utilisation.tcl``.
+
+Before this derivation the outlines were fixed numbers: 122.58 x 78.57 um for the lane
+(52.2% in run lane-9) and 647.51 x 108.00 um for the
+top (51.98% in run top-16).
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -540,8 +559,18 @@ top registers like every other slot and reaches the window register three cycles
 it leaves the lane. Every path that starts at a lane pin ends at a top register below
 that lane, so the long wires between the lanes run from a top register to a top
 register with the whole period. The corrected-vector network does the same with
-``yo_next``, which comes from the stage-15 *y* register. Nothing wraps from lane 3, so
-its next ports are left open at the top.
+``yo_next``, which comes straight from the stage-15 *y* register. That register is
+zeroed by its own word flag, so ``yo_next`` is zero for an off word, and ``yo_data`` is
+registered from it at stage 16. Nothing wraps from lane 3, so its next ports are left
+open at the top. The corrected-vector network carries relative lanes 1 and 3, and
+relative 3's slot 1 of a word is the left neighbour of the lane's slot 0 in the next
+word, so the next ports of lanes 0 to 2 all carry samples that a lane uses.
+
+The word flags (``word_on``) run on the datapath gate's clock with the samples. The
+datapath gate of a lane that is disabled closes only after the last enabled word has
+left the pipeline, so while it is closed every word flag is off and ``xo_data``,
+``xo_next``, ``yo_data`` and ``yo_next`` all hold zero. During a core reset the gate is
+open and the flags are cleared.
 
 ``xo_next`` passes one AND gate after its register. The stage-4 *x* register is the
 product register of the gain multiplier, which has no clear, so an off word is zeroed
@@ -550,8 +579,9 @@ word at the multiplier input instead would clear *x* only after the multiplier's
 stages, so ``xo_next`` would not follow the next cycle's ``xo_data`` in the first
 cycles of a core reset. The gate adds one cell level to the lane's 464 ps output path.
 
-The lanes start at x = 135, 261.58, 388.16 and 514.74 um. In the placed top the
-longest exchange hop, from lane 0 to lane 3, is about 324 um, and the path from the
+In the derived outline of run top-21 the lanes start at x = 148.34, 272.92, 397.51
+and 522.09 um. In the placed top the longest exchange hop, from lane 0 to lane 3, is
+about 324 um, and the path from the
 register file in the west block to lane 3 is about 400 um. Both exceed the 300 um that
 the plan allowed a top hop within one period. This is a known risk for the flow. The top placement run (``runs/top_placement.rst``) and the later stages check it.
 
