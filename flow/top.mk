@@ -72,7 +72,8 @@ $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 
 # placement and timing repair
 $(TOP)/stamps/place: flow-force $(TOP)/2_pdn.odb $(TOP_COMMON)
-	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/report.tcl \
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_port_buffers.tcl \
+		flow/scripts/top_lane_margins.tcl flow/scripts/report.tcl \
 		flow/scripts/top_report.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
@@ -97,7 +98,7 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final_func.sdc $(TOP)/final_
 
 # clk_core trunk, register trees and repair against them
 $(TOP)/stamps/cts: flow-force $(TOP)/3_place.odb $(TOP_COMMON)
-	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_cts.tcl flow/scripts/report.tcl \
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_cts.tcl flow/scripts/top_lane_margins.tcl flow/scripts/report.tcl \
 		flow/scripts/top_report.tcl,$(TOP_LANE_CLOCK_LATENCY))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
@@ -106,7 +107,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 # global route, repair on its parasitics and antennas
 $(TOP)/stamps/grt: flow-force $(TOP)/4_cts.odb $(TOP_COMMON)
 	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_global_route.tcl \
-		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
+		flow/scripts/top_lane_margins.tcl flow/scripts/top_eco_wires.tcl flow/scripts/top_port_buffers.tcl flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/scripts/top_global_route.tcl
@@ -125,21 +126,25 @@ $(TOP)/reports/5_route.png: $(TOP)/5_route.odb flow/scripts/top_route_picture.tc
 # repair rounds on the routed database
 $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_eco.tcl flow/scripts/top_eco_wires.tcl flow/scripts/top_eco_skew.tcl \
+		flow/scripts/top_lane_margins.tcl flow/scripts/top_port_buffers.tcl \
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
-# Nine passes, each a target of its own, so that a rebuild that stops resumes
-# at the pass it stopped in. A pass's mark is written only once its session
-# ended without error, since the session writes the database before its
-# parasitics and reports. Pass 1 reads the routed top, each later pass the one
-# before it, and every pass reruns when the stage's inputs change.
-TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco_2 6_eco_3 6_eco_4 6_eco_5 6_eco_6 6_eco_7 6_eco_8 6_eco
+# Two passes, each a target of its own, so that a rebuild that stops resumes
+# at the pass it stopped in. The earlier stages repair with the ECO's lane
+# margins, hold margins, port buffers and long-wire buffers, so the routed
+# top needs one pass for the misses of routing and a second for the misses
+# of the first pass's new nets. A pass's mark is written only once its
+# session ended without error, since the session writes the database before
+# its parasitics and reports. Pass 1 reads the routed top, pass 2 the first
+# pass, and both rerun when the stage's inputs change.
+TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco
 define top_eco_pass
 $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/stamps/$(1).done)
 	rm -f $$@
 	FLOW_ECO_PASS="$(1) $(2)" $$(OPENROAD) -log $(TOP)/logs/$(2).log flow/scripts/top_eco.tcl
 	touch $$@
 endef
-$(foreach n,2 3 4 5 6 7 8 9 10,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))
+$(foreach n,2 3,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))
 
 $(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.done
 	test -f $@

@@ -626,11 +626,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/scripts/top_lane_margins.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The enable flops and inverters that moved to the gates' copies drive new
 # long nets, which repair_design buffers before the timing repair.
 repair_design
 repair_timing -setup -skip_last_gasp
+# Hold gets 10 ps here and 15 ps, the margin that the ECO keeps, on the
+# global routes. With 15 ps here, and 5 ps more behind the lanes, run top-19
+# took 4,790 hold buffers, 1,800 of them more in the south band than with
+# 10 ps, and its first global route was still in its congestion iterations
+# after an hour.
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

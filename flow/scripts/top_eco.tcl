@@ -1,9 +1,9 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_libs.tcl
-# The ECO runs in nine passes, each on the last one's routes and parasitics,
-# because the new cells' nets are timed without parasitics until they are
-# routed (EST-0027): run top-13's single pass read +7.8 ps of setup after its
-# repair and -72.1 ps once its nets were routed and extracted.
+# The ECO runs in two passes, the second on the first one's routes and
+# parasitics, because the new cells' nets are timed without parasitics until
+# they are routed (EST-0027): run top-13's single pass read +7.8 ps of setup
+# after its repair and -72.1 ps once its nets were routed and extracted.
 set eco_input 5_route
 set eco_output 6_eco
 if {[info exists ::env(FLOW_ECO_PASS)]} {
@@ -14,23 +14,25 @@ set ::clock_tree_built 1
 source flow/scripts/read_design.tcl
 set_propagated_clock [all_clocks]
 
-# setup margin at the lanes' clock pins
-# A lane's view folds the lane's clock insertion and its input paths into one
-# setup arc without the 5% derate, so the view reads a path into a lane
-# better than flat timing does: run top-15's paths from lane[3].u_control into
-# u_lane3's ctl_offset and ctl_skew pins read +15.9 to +24.5 ps with the view
-# and -22.9 to -14.4 ps flat at SS, 33 to 40 ps apart. In this session the
-# checks at the lanes' clock pins take 40 ps more setup uncertainty than the
-# SDC's 25 ps, so that the repair below leaves that gap on them. Sign-off
-# reads the SDC alone.
-set_clock_uncertainty -setup [expr {25 + 40}] [get_pins {u_lane*/clk_core u_lane*/clk_sub}]
-# Paths out of a lane start with the view's clock-to-output arc, which holds
-# the lane's clock insertion and output path likewise: run top-16's eighth
-# pass read the wrapped exchange slot from u_lane0 into u_y_exchange (review
-# row C1) with +7.6 ps, flat timing with -5.1 ps. The lanes' arcs take 10%
-# of late derate in this session in place of the SDC's 5% (24.4 ps on that
-# path's 488 ps arc).
-set_timing_derate -late -cell_delay 1.10 [get_cells u_lane*]
+source flow/scripts/top_lane_margins.tcl
+
+# hold margin behind the lanes
+# The lanes' fast view moves each output arc to the lane's earliest arrival
+# by one shift for every load, and run top-16's ninth pass found 62
+# endpoints behind the lanes below 20 ps of hold after the eighth had taken
+# them to 15 ps. In this session the registers that a lane output reaches
+# take 5 ps more hold uncertainty than the SDC's 8 ps, so that the ECO's hold
+# margin leaves 5 ps more on them. The earlier stages leave this out: on
+# run top-19's tree it took 1,800 more hold buffers into the south band,
+# whose first global route was still in its congestion iterations after an
+# hour (run top-18's had none).
+set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+set lane_loads {}
+foreach path_end [find_timing_paths -path_delay min -through $lane_outputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend lane_loads [get_cells -of_objects [get_property $path_end endpoint]]
+}
+set_clock_uncertainty -hold [expr {8 + 5}] [get_pins -of_objects $lane_loads -filter "is_clock"]
+utl::info FLW 131 "[llength $lane_loads] registers behind the lanes with 5 ps more hold uncertainty"
 
 # extracted parasitics of the routed top, each corner read on its own
 # (extract_parasitics in the session annotated one corner only: run top-11's
@@ -423,84 +425,9 @@ proc buffer_ahead {pin count} {
 }
 
 # 3a. ports
-# Every port meets a buffer first (run top-11 left 19 scan inputs straight on
-# their first flops after repair).
-set port_buffers 0
-foreach port [get_ports * -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {[string match clk_* $name]} continue
-    set net [[sta::sta_to_db_port $port] getNet]
-    if {$net eq "NULL"} continue
-    set plain 1
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
-    }
-    if {$plain} continue
-    set bterm [sta::sta_to_db_port $port]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-    set sta_net [get_nets -quiet [$net getName]]
-    if {![llength $sta_net]} {
-        utl::error FLW 95 "no timing net for port $name"
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $sta_net \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_port_$port_buffers -net_name eco_port_${port_buffers}_net
-    incr port_buffers
-}
-utl::info FLW 92 "$port_buffers input ports given a buffer"
-
-# Every output port is driven by a buffer of its own (run top-13 left eight
-# scan_out ports on their chain's last flop). The buffer stands at the port
-# and takes only the port, so the flop's other loads keep their net.
-set output_buffers 0
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-    }
-    if {$driver ne "" && $loads == 0 && [llength [$net getBTerms]] == 1 \
-            && [string match BUF* [[$driver getMaster] getName]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_output_$output_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block eco_output_${output_buffers}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    incr output_buffers
-}
-utl::info FLW 101 "$output_buffers output ports given a buffer"
-
-# The netlist joins a port to the net of its name, so the port's net takes
-# that name and the buffer's input net another (run top-14 left ten output
-# ports on buffers whose input net kept the port's name, which read as loops
-# and as drivers that fight).
-set renamed 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
-    set other [$block findNet [$bterm getName]]
-    if {$other ne "NULL"} {
-        $other rename "[$net getName]_input"
-    }
-    $net rename [$bterm getName]
-    incr renamed
-}
-utl::info FLW 108 "$renamed output port nets renamed after their ports"
+# Placement gives every port its buffer once the chains are stitched; this
+# finds any that repair took away since.
+source flow/scripts/top_port_buffers.tcl
 
 # 3b. slew, load and setup, on the extracted parasitics
 # Run top-13's global route left nets detoured around congestion (770 ps of
@@ -569,11 +496,12 @@ proc repair_hold_by_buffers {label paths_command {margin 0.0}} {
 set functional_hold [repair_hold_by_buffers "functional hold" \
     {find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1}]
 utl::info FLW 90 "$functional_hold functional hold buffers inserted"
-# Paths from the lanes take a 20 ps margin, because the fast view moves each
-# output arc to the lane's earliest arrival by one shift for every load.
+# Paths from the lanes keep 5 ps more, in the hold uncertainty of their
+# registers (flow/scripts/top_lane_margins.tcl), so this step and the removal
+# below read 15 ps on them as 20.
 proc lane_hold_paths {} {
     set paths {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 15 -group_path_count 5000 -endpoint_path_count 1] {
         set start [get_property $path_end startpoint]
         if {![get_property $start is_port] && [string match u_lane? [get_full_name [$start instance]]]} {
             lappend paths $path_end
@@ -581,7 +509,7 @@ proc lane_hold_paths {} {
     }
     return $paths
 }
-set lane_hold [repair_hold_by_buffers "functional hold from the lanes" lane_hold_paths 20.0]
+set lane_hold [repair_hold_by_buffers "functional hold from the lanes" lane_hold_paths 15.0]
 utl::info FLW 102 "$lane_hold functional hold buffers inserted behind the lanes"
 
 # 3d. shift-mode hold at the scan inputs
@@ -618,9 +546,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Each pass adds hold buffers on the timing of its time, and later passes
 # and the moved lane views left some of them with more hold slack than they
 # need (run top-15: 535 of 3,907 over 30 ps). A buffer leaves when every
-# load keeps its hold margin without it: 15 ps, or the 20 ps of step 3c
-# where the load's worst hold path starts at a lane (run top-16's ninth pass
-# found 62 such endpoints below 20 ps after the eighth had taken them to 15).
+# load keeps its hold margin of 15 ps without it (20 ps behind the lanes, by
+# their registers' hold uncertainty).
 # Its loads join its input net, which is routed again. Until then the loads
 # have no parasitics, so the timing reads them at the driver's output: the
 # arrival that a load loses is taken the same way, from the driver's output
@@ -652,16 +579,6 @@ proc pin_hold_slack {pin} {
     if {$slack eq "INF"} { return "" }
     return $slack
 }
-# hold margin of a load pin: 20 ps behind a lane, 15 ps elsewhere
-proc pin_hold_margin {pin} {
-    set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] != 1} { return 20.0 }
-    set start [get_property [lindex $paths 0] startpoint]
-    if {![get_property $start is_port] && [string match u_lane? [get_full_name [$start instance]]]} {
-        return 20.0
-    }
-    return 15.0
-}
 set candidates {}
 foreach cell [get_cells -quiet {hold* eco_hold*}] {
     if {![string match BUF* [get_property $cell ref_name]]} continue
@@ -689,7 +606,7 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         set arrival [pin_min_arrival $pin]
         if {$slack eq "" || $arrival eq ""} { set keeps 0; break }
         set left [expr {$slack - ($arrival - $driver_arrival)}]
-        if {$left < 15.0 || ($left < 20.0 && [pin_hold_margin $pin] > $left)} { set keeps 0; break }
+        if {$left < 15.0} { set keeps 0; break }
     }
     if {!$keeps || ![llength $loads]} continue
     foreach iterm $loads {

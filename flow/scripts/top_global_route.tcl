@@ -4,11 +4,16 @@ set input $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 source flow/scripts/read_design.tcl
 set_propagated_clock [all_clocks]
+source flow/scripts/top_lane_margins.tcl
 
 # global route
 # With the shared 0.25 adjustment the router stopped at 117 overflow after 20
-# iterations, in four gcells on M4 to M6, so the top routes with 0.20.
-set_global_routing_layer_adjustment M2-$top_layer 0.20
+# iterations, in four gcells on M4 to M6, so the top routes with 0.20. M6 and
+# M7 take 0.10: run top-20 stopped with 3 overflow on M6 over lane 1, where
+# two south-band nets had detoured between the M6 straps, with M6 at 34% and
+# M7 at 6% of their resources.
+set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M6-$top_layer 0.10
 
 # Overflow that is left after the congestion iterations stops the stage, by
 # the router's own verdict: without -allow_congestion it ends in an error. The
@@ -41,10 +46,29 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# long wires and ports
+# A long wire can reach its load over the 320 ps slew limit while its driver
+# passes repair_design (run top-14's route: 807 ps into u_lane3's
+# ctl_skew[1]). The ECO's wire buffers are placed here, between the two
+# repair rounds, so that the second round sizes them with the rest. Placed
+# after both rounds in run top-20, they and the reroute that followed left
+# setup at -229.2 ps, where the second round had ended at -29.7 ps; placed
+# ahead of both, they took 762 buffers on the unrepaired routes. The ports
+# are checked for their buffers as well.
+global_route -start_incremental
+set eco_output 5_1_grt
+source flow/scripts/top_eco_wires.tcl
+source flow/scripts/top_port_buffers.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/5_1_congestion_wires.rpt
 estimate_parasitics -global_routing
 
 # second round
@@ -57,7 +81,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 # In run top-13 the second round's incremental route ended with congestion

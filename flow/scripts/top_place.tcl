@@ -11,7 +11,9 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density 0.62 \
     -pad_left 1 -pad_right 1
 source flow/scripts/top_scan_stitch.tcl
+source flow/scripts/top_port_buffers.tcl
 estimate_parasitics -placement
+source flow/scripts/top_lane_margins.tcl
 
 # repair at the slow corner
 # The functional SDC holds scan_en and test_mode constant, and the resizer
