@@ -139,6 +139,56 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (router)
      - 4,768
      - ``top_make_rebuild.rst``
+   * - lane-11, frozen RTL, derived outline (hold margin 10 ps)
+     - ddc_lane
+     - ECO, views
+     - +7.3
+     - 0
+     - +3.8
+     - 0
+     - 0 (router)
+     - 4,758.8
+     - ``flow_stages_outline.rst``
+   * - lane-12, hold margin 15 ps
+     - ddc_lane
+     - ECO, views
+     - +4.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 4,816.5
+     - ``flow_stages_outline.rst``
+   * - lane-13, changed RTL (xo_next, yo_next), hold margin 13 ps
+     - ddc_lane
+     - ECO, views
+     - +14.2
+     - 0
+     - +5.9
+     - 0
+     - 0 (router)
+     - 4,810.2
+     - ``flow_stages_outline.rst``
+   * - lane-14, outline from lane-13's growth (120.58 x 77.76 um)
+     - ddc_lane
+     - ECO, views
+     - +13.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 4,811.9
+     - ``flow_stages_outline.rst``
+   * - lane-15, global-route slew margin 30%
+     - ddc_lane
+     - ECO, views
+     - +21.1
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 4,812.2
+     - ``flow_stages_outline.rst``
    * - top-1, modules kept
      - fulda_ddc
      - power grid (failed)
@@ -719,3 +769,23 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (router)
      - n/a
      - ``top_make_rebuild.rst``
+   * - top-19, lane-9 views, derived outline, hold 15 ps and 5 ps behind the lanes at the tree
+     - fulda_ddc
+     - global route (stopped in its congestion iterations)
+     - +1.4 (tree)
+     - 0
+     - +6.6 (tree)
+     - n/a
+     - n/a
+     - 8,606.0 (tree)
+     - ``flow_stages_outline.rst``
+   * - top-20, lane-9 views, hold 10 ps at the tree, M6 and M7 at 0.10
+     - fulda_ddc
+     - global route (trials of the wire step)
+     - -229.2 (wire step last)
+     - n/a
+     - +9.0
+     - 0
+     - n/a
+     - n/a
+     - ``flow_stages_outline.rst``

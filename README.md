@@ -23,61 +23,50 @@ to draw at this scale. It is written by `make readme-picture` from
 
 ## Status
 
-Both levels pass sign-off at their targets: `signoff run signoff/ddc_lane.toml` gives
-SIGNOFF PASS on run lane-9 and `signoff run signoff/fulda_ddc.toml` gives SIGNOFF PASS
-on run top-16 (`runs/top_trunk_area_eco.rst`), and every check of the project's own
-passes on run top-16 with lane-9: scan shift through all 56 top chains and 10 lane
-chains, the four-state reset simulation, flat timing in both modes at SS and FF, the
-trunk report, utilisation and SLVT share. `signoff/pending` is empty. The RTL is frozen
-at commit `fab76c4`; later RTL changes need a reason from a report, a review or a
-failing test. Since the freeze the top's `scan_in` and `scan_out` have one more bit
-(56), for a fifteenth top `clk_core` chain: run top-9 stitched 615 flops into each of
-fourteen (`FLW-0065`), over the limit of 600. The lane's derivative *d* is now a quarter
-of the filter output and the skew product shifts by 13, because a full-scale tone
-above about 0.15 of the sample rate clipped *d* (review row C2). The estimator now also
-skips a decision when the lane set changes from 20 cycles before its burst to its
-update, because a lane enabled in mid-burst stepped gain and skew on partial sums
-(review row C5). The lane is the routes of run lane-8 with its `clk_core` pin narrowed
-to the M5 minimum width (`runs/lane_pin_width.rst`). The top is routed to GDS through a
-nine-pass ECO on the routed database: passes 1 to 3 of run top-14, 4 to 7 of run top-15
-(`runs/top_views_eco.rst`) and 8 and 9 of run top-16, which raised the trunk rule's
-spacing to the M6/M7 spacing table, removed 235 hold buffers beyond their margin and
-held the paths across the lane boundary to the margins that flat timing showed.
+The current revision is not signed off. Since the last sign-off the RTL has changed:
+each lane sends its wrapped exchange slot one cycle early on `xo_next` and `yo_next`,
+and the top registers it below the sending lane, so that every path from a lane pin
+ends at a top register below that lane (review row C1, fixed; the change's own review
+is rows E1 to E6 of `doc/design_review.rst`, and `make exchange-latency` checks the
+three-cycle count of all 40 exchange slots). Both outlines are now derived at the
+floorplan from the cell areas at the 54% and 52% targets (`doc/specification.rst`,
+Outline at RTL freeze): 120.58 x 77.76 um (9,376.5 um2) for the lane and
+644.76 x 107.46 um (69,285.9 um2) for the top, under the outline goals of 9,410 and
+69,320 um2. The top flow now makes the ECO's fixes at the stages where their causes
+arise (the lanes' setup margins from placement on, port buffers at placement,
+long-wire buffers and 15 ps of hold at global route), and its ECO runs in two passes
+(`runs/flow_stages_outline.rst`).
 
-`make` from a clean checkout (`runs/top_make_rebuild.rst`) reproduces the lane byte for
-byte: run lane-10's DEF, netlist, LEF and Liberty views are those of run lane-9. The
-top's nine ECO passes, rerun by the committed script on run top-15's route (run
-top-17), stopped in the sixth with signal 11 in the resizer's first cell swap; with the
-incremental global router started ahead of `repair_timing`, passes 6 to 9 ran through,
-and `signoff run signoff/fulda_ddc.toml` gives SIGNOFF PASS on run top-17 as well
-(setup +10.4 ps at SS, hold +2.9 ps at FF). The top rebuilt from a clean checkout (run
-top-18) is routed with no overflow and no routing violation, and its ECO had not ended
-when this revision was written.
+The last sign-off is of the frozen RTL before this change, at commit `2bc8d33`:
+SIGNOFF PASS on run lane-9 (26 checks) and on run top-16 (29 checks), with every own
+check passing on them (`runs/top_trunk_area_eco.rst`). The table below gives those
+figures; they do not describe the current RTL or outlines. Run top-17, the same nine
+ECO passes rerun by the committed script on run top-15's route, gave SIGNOFF PASS as
+well (`runs/top_make_rebuild.rst`).
 
-Open points: review row C1 in `doc/design_review.rst` (the wrapped exchange slot meets
-setup, by a margin that depends on placement); the signed-off top databases (runs
-top-16 and top-17) are each the product of more than one version of
-`flow/scripts/top_eco.tcl`, and `make` from a clean checkout has not yet completed for
-the top (run top-18); the resizer's edits stopped with signal 11 in the global router's
-net callback on the routed top, which the incremental router's start ahead of
-`repair_timing` avoided on run top-17's last four passes, and the ECO still makes its
-hold buffers and their removal in the database itself (`runs/top_trunk_area_eco.rst`,
-Known weaknesses; `runs/top_make_rebuild.rst`).
-The SRAM
-Liberty is a typical-only view, so figures that rest on it are estimates.
+On the current revision, run lane-15 is routed to GDS and views at the derived outline
+(setup +21.1 ps, hold +6.2 ps, no electrical miss, 53.8% utilisation, no router
+violation), and run top-21 was in global route when this revision was written. Neither
+has been through `signoff run`, and `make signoff` from a clean checkout has not been
+run at this revision. `signoff/pending` lists the two outline goals with the figures of
+runs lane-9 and top-16. The resizer fault on routed databases is still worked around
+by starting the incremental global router ahead of `repair_timing`, and the ECO still
+makes its hold buffers and their removal in the database itself.
+
+The SRAM Liberty is a typical-only view, so figures that rest on it are estimates.
 
 The lane is built with TAPS 5. The first synthesis gave 34,371 cells at TAPS 9 and
 32,258 at TAPS 5 against the 26,000-cell estimate, and 5 is the tap count nearest the
 estimate (`runs/lane_taps5_outline.rst`). The fourteen multipliers alone take about
 26,000 cells, so no tap count reaches the estimate. The top synthesises to about
 44,000 cells without the pipelined estimator's 11,485 against the 20,000 estimate,
-most of it in the two half-band decimators. The outlines that the utilisation targets
-give with the frozen cell areas are derived in `doc/specification.rst` (Outline at
-RTL freeze).
+most of it in the two half-band decimators.
 
 ## Targets and results
 
-Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
+These are the figures of the last sign-off, of the frozen RTL before the exchange
+change and of the fixed outlines (122.58 x 78.57 um and 647.51 x 108.00 um). Setup is
+at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
 8 ps. Lane figures come from `signoff` on run lane-9 (`runs/lane_pin_width.rst`, the figures of
 lane-8) unless another run is named, top figures from `signoff` on run top-16
 (`runs/top_trunk_area_eco.rst`), all listed in `runs/index.rst`.
@@ -150,6 +139,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the install
 | `make lint` | Verilator lint of both levels |
 | `make bench` | every bench run at TAPS 5, 9 and 13 (`tests/run_bench.sh --all`) |
 | `make model-test` | the reference model's own tests and the filter responses |
+| `make exchange-latency` | the cycle count of every exchange slot from the sending lane's output register to the receiving lane's input register, at most three (`tests/exchange_latency_tb.v`); `make exchange-latency-bad` passes only when that check fails on a copy with one more register |
 | `make place` | both levels through placement (lane first, then the top) |
 | `make lane-final lane-views` | the lane to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/ddc_lane/views` |
 | `make top-final top-views` | the top to GDS, with its netlist and the SDC of both modes, then its hand-off views (LEF, Liberty per corner, SPEF, netlist, SDC) in `build/fulda_ddc/views` |
