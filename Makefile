@@ -4,7 +4,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-.PHONY: readme-picture all lint bench model-test acc-gate synth floorplan place early floorplan-check ci signoff views clean
+.PHONY: readme-picture all lint bench model-test acc-gate exchange-latency exchange-latency-bad synth floorplan place early floorplan-check ci signoff views clean
 all: place
 
 include flow/flow.mk

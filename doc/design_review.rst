@@ -149,13 +149,17 @@ Rows marked open are not fixed in this revision and are listed as known weakness
        ends at a top register below that lane. Runs top-13 to top-16 met the old path
        with a margin that depended on placement (+14.1 ps at SS after the ninth ECO
        pass of run top-16 moved five of its cells to SLVT). No layout of the changed
-       RTL has been built yet.
+       RTL has been built yet; run top-21 is the first (``runs/flow_stages_outline.rst``).
      - ``tests/exchange_latency_tb.v`` (``make exchange-latency``). On
        ``+test=workload`` each of the 40 slots of both networks matches its source
        pin at one lag only, three cycles, and the next ports equal the next cycle's
        slot 0 through ``+test=disable``, ``+test=resets`` and ``+test=reset_random``.
        ``make exchange-latency-bad`` shows the check failing at four cycles on a copy
-       with one register more.
+       with one register more. The check counts from the value at the lane's pins,
+       so it cannot tell the new structure from the old one, whose wrapped slot also
+       reached the window three cycles after the next cycle's value left the lane's
+       stage-4 register; that every path from a lane pin ends below that lane is shown
+       only by the netlist and the placement.
    * - C2
      - The derivative output saturates at 16 bits with the scale of x, so a
        full-scale tone above about 0.16 of the sample rate clips d. At 0.25 of the

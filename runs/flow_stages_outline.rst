@@ -14,7 +14,14 @@ Three changes were made together, because both levels had to be rebuilt for each
 
 All runs below were made by ``make`` in scratch clones with pinned thread counts (six
 or seven), with the scripts of the commits named. None of them is a clean rebuild of
-one commit, and ``signoff run`` was run on none of them.
+one commit.
+
+``signoff run signoff/ddc_lane.toml -j 6`` on run lane-15 passed 25 checks, among them
+bench, gatesim, equiv, slack (setup +21.1 ps, hold +6.2 ps), electrical, drc, lvs, ir,
+mutants and coverage, and failed two, neither on the layout: ``goals``, because the
+pending row of the outline goal no longer has a miss under it (9,376.5 um2 against
+9,410 um2), and ``record``, whose recorded figures are run lane-9's (core, die and wire
+length). The run was not recorded, and lock was not applicable in the clone.
 
 Lane
 ----
