@@ -109,6 +109,44 @@ unrepaired routes, and its first ``insert_buffer`` stopped with signal 8 in
 ``dpl::Opendp::pointOffMacro`` before the session had legalised anything. The wire
 step now runs between the two rounds, after the first round's legalisation.
 
+Run top-21 (changed RTL, lane-15's views) placed at -1.0 ps and came out of the tree at
++7.1 ps of setup and +5.9 ps of hold, with 3,164 hold buffers. Its global route had
+no overflow, and its stage read:
+
+==============================================  ===========  =========
+Step                                            Setup (ps)   Hold (ps)
+==============================================  ===========  =========
+first global route, before repair               -71.2        -33.6
+first round, after ``repair_timing -setup``     -9.3         --
+long-wire step                                  298 buffers
+second round, after ``repair_timing -setup``    +0.4         --
+after the last incremental route                -173.9       +5.9
+==============================================  ===========  =========
+
+The worst paths run between the west block and lane 3, about 500 um: from
+``lane[3].u_control`` into ``u_lane3``'s ``ctl_gain``, ``ctl_offset`` and ``ctl_skew``
+pins (-173.9 to -49.6 ps) and from lane 3's status outputs into ``u_align`` (-98.6 to
+-47.2 ps). On the worst, one wire of 52.5 fF behind a BUFx3 takes 310.9 ps; the
+repairs had sized that path on the routes before the last incremental route, which
+moved it. The placer had put these registers in the west block, although the
+specification places every register at a lane boundary below its lane.
+
+Run top-22 tried three ways of holding the 816 registers that take a lane output or
+drive a lane input (none is shared between lanes) below their lanes, with run top-21's
+synthesis and lane-15's views, and none reached the end of placement:
+
+- one region per lane over the south band below it: the global placer keeps every
+  other cell out of a region, so it raised its density from 0.62 to 0.88 (GPL-0302);
+- regions of eight rows under each lane: the global placer stopped with GPL-0307
+  (divergence);
+- each register placed FIRM at the x of its lane pin, in four and then eight rows under
+  the lane's halo: ``place_fixed`` found no free site for
+  ``u_y_exchange/send_q[41]`` near x = 208.7 um under lane 0, whose cause was not found
+  in this session.
+
+None of these is in the committed flow. Run top-21's route and ECO are therefore the
+flow's figures with these registers left to the placer.
+
 Resizer fault
 -------------
 

@@ -789,3 +789,23 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``flow_stages_outline.rst``
+   * - top-21, changed RTL, lane-15 views, derived outline (644.76 x 107.46 um)
+     - fulda_ddc
+     - global route (detailed route running at this revision)
+     - -173.9
+     - n/a
+     - +5.9
+     - 0
+     - n/a
+     - 8,972.0
+     - ``flow_stages_outline.rst``
+   * - top-22, lane boundary registers held below their lanes (three trials)
+     - fulda_ddc
+     - placement (failed: GPL-0302, GPL-0307, FLW-0012)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flow_stages_outline.rst``
