@@ -141,10 +141,10 @@ synthesis and lane-15's views, and none reached the end of placement:
   (divergence);
 - each register placed FIRM at the x of its lane pin, in four and then eight rows under
   the lane's halo: ``place_fixed`` found no free site for
-  ``u_y_exchange/send_q[41]`` near x = 208.7 um under lane 0. The exchange registers of
-  one lane (about 256, at about 1.2 um each) serve pins spread over about 40 um of the
-  lane's south edge, so eight rows within the search reach of 10.8 um are full; they
-  need about sixteen rows, or a wider spread.
+  ``u_y_exchange/send_q[41]`` near x = 208.7 um under lane 0. Most of lane 0's 212
+  boundary registers (about 1.2 um wide each) are exchange registers whose pins lie
+  within about 40 um of the lane's south edge, so eight rows within the search reach of
+  10.8 um fill up; they need more rows, or a wider spread.
 
 None of these is in the committed flow. Run top-21's route and ECO are therefore the
 flow's figures with these registers left to the placer.
