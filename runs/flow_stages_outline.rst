@@ -146,8 +146,21 @@ synthesis and lane-15's views, and none reached the end of placement:
   within about 40 um of the lane's south edge, so eight rows within the search reach of
   10.8 um fill up; they need more rows, or a wider spread.
 
-None of these is in the committed flow. Run top-21's route and ECO are therefore the
-flow's figures with these registers left to the placer.
+None of these is in the committed flow. Run top-21's route is therefore the flow's
+figure with these registers left to the placer. It has no router violation after its
+last iteration, and its report (the SDC alone, SS and FF) reads:
+
+==========================  ===========  ==========  =========  ===========
+Run                         Setup (ps)   TNS (ps)    Hold (ps)  Cells
+==========================  ===========  ==========  =========  ===========
+top-18, old flow            -73.4        -326.0      -5.0       n/a
+top-21, this flow           -109.3       -748.0      -0.2       60,919
+==========================  ===========  ==========  =========  ===========
+
+The worst endpoints are again registers that take a lane output far from the lane:
+``u_decimator/part[0].held_q[29]`` (-109.3 ps), ``u_align``'s status registers of lane
+3 (-109.1 to -44.1 ps), and ``u_lane3/ctl_gain[8]`` (-72.5 ps). Hold is 14.8 ps better
+than run top-18's before the ECO, which was not run on run top-21 in this session.
 
 Resizer fault
 -------------

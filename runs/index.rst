@@ -791,12 +791,12 @@ detailed routing. Cell area leaves out filler and decap cells.
      - ``flow_stages_outline.rst``
    * - top-21, changed RTL, lane-15 views, derived outline (644.76 x 107.46 um)
      - fulda_ddc
-     - global route (detailed route running at this revision)
-     - -173.9
-     - n/a
-     - +5.9
+     - detailed route (global route: -173.9 ps, +5.9 ps)
+     - -109.3
+     - -748.0
+     - -0.2
      - 0
-     - n/a
+     - 0 (router)
      - 8,972.0
      - ``flow_stages_outline.rst``
    * - top-22, lane boundary registers held below their lanes (three trials)

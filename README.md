@@ -48,9 +48,9 @@ On the current revision, run lane-15 is routed to GDS and views at the derived o
 (setup +21.1 ps, hold +6.2 ps, no electrical miss, 53.8% utilisation, no router
 violation), and `signoff run` passes every check on it but goals and record, which
 fail only on the pending row and on run lane-9's recorded figures. Run top-21, the top
-on lane-15, reads -173.9 ps of setup after global route, on the 500 um paths between
-the west block and lane 3, and was in detailed route when this revision was written;
-it has not been through `signoff run`, and `make signoff` from a clean checkout has not been
+on lane-15, is routed with no router violation at -109.3 ps of setup and -0.2 ps of
+hold before its ECO, which has not run; its worst paths run between lane 3 and
+registers far from it. It has not been through `signoff run`, and `make signoff` from a clean checkout has not been
 run at this revision. `signoff/pending` lists the two outline goals with the figures of
 runs lane-9 and top-16. The resizer fault on routed databases is still worked around
 by starting the incremental global router ahead of `repair_timing`, and the ECO still
