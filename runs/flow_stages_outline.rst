@@ -159,7 +159,7 @@ top-21, this flow           -109.3       -748.0      -0.2       60,919
 
 The worst endpoints are again registers that take a lane output far from the lane:
 ``u_decimator/part[0].held_q[29]`` (-109.3 ps), ``u_align``'s status registers of lane
-3 (-109.1 to -44.1 ps), and ``u_lane3/ctl_gain[8]`` (-72.5 ps). Hold is 14.8 ps better
+3 (-109.1 to -44.1 ps), and ``u_lane3/ctl_gain[8]`` (-72.5 ps). Hold is 4.8 ps better
 than run top-18's before the ECO, which was not run on run top-21 in this session.
 
 Resizer fault
