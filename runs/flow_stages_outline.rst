@@ -160,7 +160,16 @@ top-21, this flow           -109.3       -748.0      -0.2       60,919
 The worst endpoints are again registers that take a lane output far from the lane:
 ``u_decimator/part[0].held_q[29]`` (-109.3 ps), ``u_align``'s status registers of lane
 3 (-109.1 to -44.1 ps), and ``u_lane3/ctl_gain[8]`` (-72.5 ps). Hold is 4.8 ps better
-than run top-18's before the ECO, which was not run on run top-21 in this session.
+than run top-18's before the ECO.
+
+Run top-21's first ECO pass read -112.5 ps of setup with the lanes' margins. Its
+threshold swaps (19 on the gate clock paths, which took the eleven gate pins from
+266.8-313.8 ps to 266.8-290.8 ps, and 455 on setup paths) left one setup endpoint under
+5 ps, and ``repair_timing`` then found no setup miss. It added 1 functional hold
+buffer, 15 behind the lanes and 83 at the scan inputs, and removed 726 hold buffers
+over their margin, so global route's 15 ps of hold left many more than were needed.
+Its detailed route of 950 changed nets and 576 neighbouring ones was running when
+this record was written, so the pass has no routed figure here.
 
 Resizer fault
 -------------
