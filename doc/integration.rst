@@ -11,43 +11,66 @@ behaviour is specified in the Interface chapter.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed databases of both levels.
+``make handoff HANDOFF_RUN=top-21`` collects the views of both levels into
+``build/handoff``. It depends on the flow's own targets, so a missing or out-of-date
+view is built by its stage first, and the hand-off itself builds no stage. The run
+name is required. ``MANIFEST`` in the folder gives the run, the commit and whether the
+checkout had local changes, the source of each file, the stage inputs that differ
+from the checkout, and the SHA-256 checksum of every file, so that
+``sha256sum -c MANIFEST`` checks the folder. ``HANDOFF_DIR`` moves the folder, and
+``HANDOFF_BUILD`` takes the views of another build folder as they stand, without
+building anything.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 22 40 38
 
    * - View
      - File
      - Notes
    * - Layout
-     - ``build/fulda_ddc/final.gds``
-     - Lanes and SRAMs merged in.
+     - ``fulda_ddc.gds``
+     - Lanes merged in. The SRAM cell ``fakeram_256x128`` is empty, since the kit has
+       no layout for it.
    * - Abstract
-     - ``build/fulda_ddc/views/fulda_ddc.lef``
-     - Obstructions on M1 to M7, supply pins on M7.
-   * - Timing, slow
-     - ``build/fulda_ddc/views/fulda_ddc_slow.lib``
-     - SS, 0.63 V, 100 C.
-   * - Timing, typical
-     - ``build/fulda_ddc/views/fulda_ddc_typical.lib``
-     - TT, 0.70 V, 25 C.
-   * - Timing, fast
-     - ``build/fulda_ddc/views/fulda_ddc_fast.lib``
-     - FF, 0.77 V, 0 C.
+     - ``fulda_ddc.lef``
+     - Signal pins on the north, south and west edges, supply pins on M7, obstructions
+       on M1 to M7.
+   * - Timing
+     - ``fulda_ddc_slow.lib``, ``fulda_ddc_typical.lib``, ``fulda_ddc_fast.lib``
+     - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
    * - Netlist
-     - ``build/fulda_ddc/final.v``
-     - Top netlist. The lane netlist is ``build/ddc_lane/final.v``.
+     - ``fulda_ddc.v``
+     - Four ``ddc_lane`` and four ``fakeram_256x128`` instances.
    * - Parasitics
-     - ``build/fulda_ddc/views/fulda_ddc_slow.spef``, ``..._fast.spef``
-     - Both are copies of the one extraction, because ASAP7 has one set of extraction
-       rules. The lane has its own files under ``build/ddc_lane/views``.
-   * - Constraints, functional
-     - ``constraints/fulda_ddc.func.sdc``
-     - Reads ``constraints/fulda_ddc.interfaces.sdc``.
-   * - Constraints, scan shift
-     - ``constraints/fulda_ddc.shift.sdc``
-     - Reads the same interface file.
+     - ``fulda_ddc_slow.spef``, ``fulda_ddc_typical.spef``, ``fulda_ddc_fast.spef``
+     - Copies of the one extraction, because ASAP7 has one set of extraction rules.
+   * - Constraints
+     - ``fulda_ddc.func.sdc``, ``fulda_ddc.shift.sdc``
+     - Functional and scan shift modes, as written from the routed top. They read no
+       other file.
+   * - Lane
+     - ``ddc_lane.lef``, ``ddc_lane.v``, ``ddc_lane_slow.lib`` and ``ddc_lane_slow.spef``
+       with their typical and fast twins
+     - The lane views that the top was built with. Its layout is in ``fulda_ddc.gds``.
+   * - Floorplan
+     - ``fulda_ddc_floorplan.png``
+     - The figure below, drawn from the same build.
+
+The standard cells and the SRAM's abstract and single typical timing view come from
+the ASAP7 kit and are not in the folder. The hand-off fails, and writes no manifest,
+when a file is missing, when ``fulda_ddc.gds`` holds no lane layout of the lane
+abstract's size (the top's GDS merges the lane only if the lane was routed when the
+GDS was written), when the abstract lacks an obstruction on one of M1 to M7, or when
+a view was written from a database, SPEF or lane view that has changed since.
+
+.. figure:: images/fulda_ddc_floorplan.png
+   :width: 100%
+
+   Floorplan of run top-21 with the ``clk_core`` trunk: the M7 drop from the pin to
+   the root buffer, the M6 arms along the south band and the tap points, where the
+   clock stage places the tap buffers and the regional gates. Drawn by
+   ``make floorplan-picture`` from ``build/fulda_ddc/1_floorplan.odb``.
 
 Each Liberty view is written in a session with one corner loaded, so its
 clock-to-output arcs belong to that corner alone. The views are written without an
@@ -55,10 +78,7 @@ input driving cell, and the integrator's own driver is added at the chip level.
 They model the functional mode, so ``scan_en`` and ``test_mode`` have no arcs. Every
 pin has a 320 ps slew limit, as in the cell libraries. The fast view serves hold, and
 its clock-to-output arcs are moved to the earliest arrival at each port. ``scan_out``
-has no hold check in the functional mode and keeps the latest arrival. The netlist and
-the constraints of both modes as written from the routed top (``fulda_ddc.func.sdc``,
-``fulda_ddc.shift.sdc``, which read no other file) are copied into
-``build/fulda_ddc/views`` beside the views.
+has no hold check in the functional mode and keeps the latest arrival.
 
 A view holds the block's clock insertion and its port paths in single arcs, without the
 5% derate that the chip's timing applies inside them. The lanes' views inside this
