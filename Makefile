@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # rtl
 # The kit's cell models are read for their ports alone, so their own warnings are switched off.
