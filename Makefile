@@ -73,24 +73,34 @@ signoff: lane-final lane-views top-final
 
 # continuous integration
 # Each step runs in a make of its own and leaves its verdict in build/ci/STEP.result, so one failure leaves the
-# others to run and be counted. The bench steps run beside the flow, whose steps keep their order.
-CI_STEPS := lint model-test acc-gate exchange-latency function-ddc_lane function-fulda_ddc lane-place mutants-fulda_ddc mutants-ddc_lane \
-	floorplan-ddc_lane early-ddc_lane lane-placed-views top-synth early-fulda_ddc
+# others to run and be counted. The steps start in the order of CI_STEPS as slots come free.
+# The top's mutants are the longest step, so both levels' mutants start first and side by side, on eight
+# threads between them. The lane placement takes the third slot, and the fourth runs the short steps and
+# then the flow's later steps beside it.
+CI_STEPS := mutants-fulda_ddc mutants-ddc_lane lane-place lint model-test function-fulda_ddc function-ddc_lane \
+	acc-gate exchange-latency lane-placed-views floorplan-ddc_lane early-ddc_lane top-synth early-fulda_ddc
 CI_CHECKS := lock,design,bench
-CI_JOBS ?= 3
+CI_JOBS ?= 4
+CI_STEP_THREADS ?= 4
+CI_MUTANT_THREADS_fulda_ddc ?= 5
+CI_MUTANT_THREADS_ddc_lane ?= 3
 
 ci:
 	@rm -rf build/ci
 	@mkdir -p build/ci
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS:%=build/ci/%.result)
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS:%=build/ci/%.result); \
+	echo "ci: $$((SECONDS - start)) s with $(CI_JOBS) slots"
 	@passed=$$(grep -l PASS build/ci/*.result | wc -l); \
 	failed=$$(grep -l FAIL build/ci/*.result | wc -l); \
-	echo "$$passed passed, $$failed failed" > build/ci/summary; \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "$$passed passed, $$((failed + missing)) failed" > build/ci/summary; \
 	cat build/ci/summary; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$missing -eq 0
 
 build/ci/%.result:
 	@start=$$SECONDS; \
+	echo "start $* at $$(date +%T)"; \
 	if $(MAKE) --no-print-directory ci-$* > build/ci/$*.log 2>&1; then \
 		echo PASS > $@; \
 		echo "PASS $* ($$((SECONDS - start)) s)"; \
@@ -116,21 +126,20 @@ ci-top-synth:
 	$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=build/lane_placed/views
 
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/ci/signoff/$* -j $(THREADS)
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/ci/signoff/$* -j $(CI_STEP_THREADS)
 
-# Coverage joins the mutants from RTL freeze on. The top's step is the longest, so
-# it is queued right behind the lane placement.
+# Coverage joins the mutants from RTL freeze on.
 ci-mutants-%:
-	signoff run signoff/$*.toml --only mutants,coverage --out build/ci/signoff/$*.mutants -j $(THREADS)
+	signoff run signoff/$*.toml --only mutants,coverage --out build/ci/signoff/$*.mutants -j $(CI_MUTANT_THREADS_$*)
 
 ci-floorplan-ddc_lane:
 	LEVEL=ddc_lane DATABASE=build/ddc_lane/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci-early-ddc_lane:
-	signoff run signoff/ddc_lane.toml --early build/ddc_lane/3_place.odb --out build/ci/signoff/ddc_lane.early -j $(THREADS)
+	signoff run signoff/ddc_lane.toml --early build/ddc_lane/3_place.odb --out build/ci/signoff/ddc_lane.early -j $(CI_STEP_THREADS)
 
 ci-early-fulda_ddc:
-	signoff run signoff/fulda_ddc.toml --early build/fulda_ddc/synth.v --out build/ci/signoff/fulda_ddc.early -j $(THREADS)
+	signoff run signoff/fulda_ddc.toml --early build/fulda_ddc/synth.v --out build/ci/signoff/fulda_ddc.early -j $(CI_STEP_THREADS)
 
 clean:
 	rm -rf build/ddc_lane build/lane_placed build/fulda_ddc build/signoff build/ci build/lint build/acc_gate build/checks

@@ -809,3 +809,13 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``flow_stages_outline.rst``
+   * - ci-1, make ci in a new order, acc-gate bench built split
+     - both
+     - CI steps (no flow stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ci_time.rst``

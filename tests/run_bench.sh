@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# usage: tests/run_bench.sh [--taps N] [--acc-gate] [--exchange] [--build DIR] [--rtl DIR] [test ...]
+# usage: tests/run_bench.sh [--taps N] [--acc-gate] [--exchange] [--build DIR] [--rtl DIR] [--jobs N] [test ...]
 #        tests/run_bench.sh --exchange-bad [--build DIR]
+#        tests/run_bench.sh --acc-gate-bad [--build DIR]
 #        tests/run_bench.sh --all
 set -u
 cd "$(dirname "$0")/.."
@@ -12,6 +13,8 @@ period=0.88889
 acc_gate=0
 exchange=0
 exchange_bad=0
+acc_gate_bad=0
+jobs=4
 rtl=rtl
 all=0
 tests=()
@@ -22,7 +25,9 @@ while [ $# -gt 0 ]; do
     --acc-gate) acc_gate=1; shift ;;
     --exchange) exchange=1; shift ;;
     --exchange-bad) exchange_bad=1; shift ;;
+    --acc-gate-bad) acc_gate_bad=1; shift ;;
     --rtl) rtl=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     --all) all=1; shift ;;
     *) tests+=("$1"); shift ;;
   esac
@@ -36,7 +41,7 @@ compile() {
   local top=$1 dir=$2
   shift 2
   mkdir -p "$dir"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -I"$rtl" --top-module "$top" -Mdir "$dir" "$@" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -I"$rtl" --top-module "$top" -Mdir "$dir" "$@" \
        "${sources[@]}" -o sim > "$dir/build.log" 2>&1; then
     echo "BUILD FAIL $dir (see $dir/build.log)"
     return 1
@@ -77,13 +82,24 @@ bench_set() {
   done
 }
 
+# The benches that look inside the design are split and built without
+# optimisation, in about 90 seconds. Built whole at -Os, acc_gate_tb took
+# 33 to 45 minutes.
+split_build=(--output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O1)
+
+acc_gate_run() {
+  local dir=$1
+  compile acc_gate_tb "$dir" "${split_build[@]}" tb/fulda_ddc_tb.v tests/acc_gate_tb.v || return 1
+  timeout 300 "$dir/sim" +test=loop +period_ns=$period > "$dir/acc_gate.log" 2>&1
+  echo $? > "$dir/acc_gate.log.status"
+}
+
 acc_gate() {
   local dir=$build/acc_gate
-  compile acc_gate_tb "$dir" tb/fulda_ddc_tb.v tests/acc_gate_tb.v || { failed=1; return; }
+  acc_gate_run "$dir" || { failed=1; return; }
   local log=$dir/acc_gate.log
-  timeout 300 "$dir/sim" +test=loop +period_ns=$period > "$log" 2>&1
   grep '^acc gate\|^ACC GATE' "$log"
-  if ! grep -q '^ACC GATE PASS' "$log" || grep -q 'ACC GATE FAIL' "$log"; then
+  if [ "$(cat "$log.status")" -ne 0 ] || ! grep -q '^ACC GATE PASS' "$log" || grep -q 'ACC GATE FAIL' "$log"; then
     echo "acc_gate FAIL"
     failed=1
   else
@@ -91,13 +107,38 @@ acc_gate() {
   fi
 }
 
+# The same check on a copy of the RTL in which ctl_acc_run reaches lane 2 through
+# one more register, so that its gate opens a cycle after the others. It passes
+# only when the check fails there.
+acc_gate_bad() {
+  local dir=$build/acc_gate_bad
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp rtl/*.v rtl/*.vh "$dir/rtl/"
+  sed -i -e 's/^\( *\)ddc_lane u_lane2 ($/\1reg acc_run_late;\n\1always @(posedge clk_core) acc_run_late <= lane[2].ctl_acc_run;\n\n\1ddc_lane u_lane2 (/' \
+    -e 's/^\( *\.ctl_acc_run *\)(lane\[2\]\.ctl_acc_run),$/\1(acc_run_late),/' "$dir/rtl/fulda_ddc.v"
+  if [ "$(diff rtl/fulda_ddc.v "$dir/rtl/fulda_ddc.v" | grep -c '^[<>]')" -ne 5 ]; then
+    echo "acc_gate_bad FAIL: the extra register was not added to fulda_ddc.v"
+    failed=1
+    return
+  fi
+  rtl=$dir/rtl
+  sources=("$rtl"/*.v tests/cell_models.v)
+  acc_gate_run "$dir" || { failed=1; return; }
+  grep '^acc gate\|^ACC GATE' "$dir/acc_gate.log" | head -n 5
+  grep '^ACC GATE FAIL [0-9]* faults' "$dir/acc_gate.log"
+  if grep -q '^ACC GATE FAIL: the four accumulator gates did not open on one edge' "$dir/acc_gate.log" \
+     && grep -q '^ACC GATE FAIL [0-9]* faults' "$dir/acc_gate.log"; then
+    echo "acc_gate_bad PASS: the check fails on the copy with lane 2's gate a cycle late"
+  else
+    echo "acc_gate_bad FAIL: the check did not fail on the copy with lane 2's gate a cycle late (see $dir/acc_gate.log)"
+    failed=1
+  fi
+}
+
 # Every exchange slot is timed from its source pin on traffic, and the next
 # ports are held to the next cycle's slot 0 through a disable and the resets.
 exchange_runs=(workload disable resets reset_random)
-
-# The evaluation code is split and built without optimisation, in about a minute.
-# As one 24 MB source file at -Os it takes most of an hour.
-split_build=(--output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O1)
 
 exchange_run() {
   local dir=$1 name=$2
@@ -158,6 +199,11 @@ exchange_bad() {
 
 if [ $exchange_bad -eq 1 ]; then
   exchange_bad
+  exit $failed
+fi
+
+if [ $acc_gate_bad -eq 1 ]; then
+  acc_gate_bad
   exit $failed
 fi
 
