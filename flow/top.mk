@@ -72,7 +72,7 @@ $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 
 # placement and timing repair
 $(TOP)/stamps/place: flow-force $(TOP)/2_pdn.odb $(TOP_COMMON)
-	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_port_buffers.tcl \
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_place.tcl flow/scripts/top_lane_cones.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_port_buffers.tcl \
 		flow/scripts/top_lane_margins.tcl flow/scripts/report.tcl \
 		flow/scripts/top_report.tcl)
 

@@ -579,8 +579,13 @@ proc pin_hold_slack {pin} {
     if {$slack eq "INF"} { return "" }
     return $slack
 }
+# Only the first pass removes them. The second pass's removals gain no
+# timing and each is a net to route again: run top-21's second pass removed
+# 62, and its detailed route then stopped twice on scan-enable pins without
+# an access point (DRT-1231) and ended at 4,090 violations that ten more
+# iterations left unchanged.
 set candidates {}
-foreach cell [get_cells -quiet {hold* eco_hold*}] {
+foreach cell [expr {$eco_input eq "5_route" ? [get_cells -quiet {hold* eco_hold*}] : {}}] {
     if {![string match BUF* [get_property $cell ref_name]]} continue
     set slack [pin_hold_slack [get_pins -of_objects $cell -filter "direction == output"]]
     if {$slack eq "" || $slack < 15.0} continue

@@ -10,6 +10,7 @@ buffer_ports
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62 \
     -pad_left 1 -pad_right 1
+source flow/scripts/top_lane_cones.tcl
 source flow/scripts/top_scan_stitch.tcl
 source flow/scripts/top_port_buffers.tcl
 estimate_parasitics -placement
