@@ -819,3 +819,13 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``ci_time.rst``
+   * - lane-15 with top-21 (first ECO pass), accumulator gates on the netlists
+     - ddc_lane and fulda_ddc
+     - gate-level simulation (14 of 14 bursts open on one edge)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``acc_gate_netlist.rst``

@@ -24,10 +24,18 @@ module acc_gate_tb;
   always @(posedge bench.clk_core) begin
     #0.2;
     cycle = bench.core_cycle;
+`ifdef ACC_GATE_NETLIST
+    // the routed lane keeps the clock gate cell under its RTL path, flattened with slashes
+    gated = {bench.dut.u_lane3.\u_accumulator_gate/u_icg .GCLK,
+             bench.dut.u_lane2.\u_accumulator_gate/u_icg .GCLK,
+             bench.dut.u_lane1.\u_accumulator_gate/u_icg .GCLK,
+             bench.dut.u_lane0.\u_accumulator_gate/u_icg .GCLK};
+`else
     gated = {bench.dut.u_lane3.u_accumulator_gate.clk_gated,
              bench.dut.u_lane2.u_accumulator_gate.clk_gated,
              bench.dut.u_lane1.u_accumulator_gate.clk_gated,
              bench.dut.u_lane0.u_accumulator_gate.clk_gated};
+`endif
     run = {bench.dut.u_lane3.ctl_acc_run,
            bench.dut.u_lane2.ctl_acc_run,
            bench.dut.u_lane1.ctl_acc_run,
