@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/acc_gate_netlist.mk
 
 # rtl
 # The kit's cell models are read for their ports alone, so their own warnings are switched off.
