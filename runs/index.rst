@@ -189,6 +189,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (router)
      - 4,812.2
      - ``flow_stages_outline.rst``
+   * - lane-16, clean rebuild of commit 137faa2
+     - ddc_lane
+     - ECO, views (same figures as lane-15 at every stage)
+     - +21.1
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 4,812.2
+     - ``top_lane_cones.rst``
    * - top-1, modules kept
      - fulda_ddc
      - power grid (failed)
@@ -809,6 +819,66 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``flow_stages_outline.rst``
+   * - top-21, ECO passes
+     - fulda_ddc
+     - ECO (second pass stopped: 4,090 router violations)
+     - -104.2 (first pass)
+     - -371.3
+     - +6.0
+     - 0
+     - 0 (first pass)
+     - n/a
+     - ``top_lane_cones.rst``
+   * - top-23, clean rebuild of commit 137faa2
+     - fulda_ddc
+     - global route (stopped; top-21's figures)
+     - -71.2 (before repair)
+     - -1,696.2
+     - -33.6
+     - 0
+     - n/a
+     - 8,499.7
+     - ``top_lane_cones.rst``
+   * - top-24, every lane pin's cone moved, three gates deep
+     - fulda_ddc
+     - global route, figures before repair (run stopped in repair)
+     - -129.2
+     - -10,316.5
+     - -23.1
+     - 0
+     - n/a
+     - n/a
+     - ``top_lane_cones.rst``
+   * - top-25, control and status cones, repeaters counted
+     - fulda_ddc
+     - global route, figures before repair (run stopped in repair)
+     - -175.3
+     - -2,514.1
+     - -77.8
+     - 0
+     - n/a
+     - n/a
+     - ``top_lane_cones.rst``
+   * - top-26, control and status registers at the pins
+     - fulda_ddc
+     - global route, figures before repair (run stopped in repair)
+     - -132.7
+     - -18,683.5
+     - -26.3
+     - 0
+     - n/a
+     - n/a
+     - ``top_lane_cones.rst``
+   * - top-27, status registers half way
+     - fulda_ddc
+     - global route, figures before repair (run stopped in repair)
+     - -96.8
+     - -10,156.7
+     - -23.9
+     - 0
+     - n/a
+     - 8,626.6
+     - ``top_lane_cones.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)
