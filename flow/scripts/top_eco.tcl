@@ -742,6 +742,8 @@ if {[dict size $touched]} {
     # while violations are left.
     set drc_report $build/reports/${eco_output}_drc.rpt
     set calls 0
+    set last_violations -1
+    set violations 0
     for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
@@ -752,7 +754,8 @@ if {[dict size $touched]} {
             set violations [regexp -all -line {violation type} [read $channel]]
             close $channel
             utl::info FLW 120 "detailed route call $calls: $violations violations left"
-            if {$violations == 0 || $calls >= 3} break
+            if {$violations == 0 || $calls >= 3 || ($calls > 1 && $violations == $last_violations)} break
+            set last_violations $violations
             continue
         }
         if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
@@ -780,6 +783,24 @@ if {[dict size $touched]} {
         utl::warn FLW 99 "no access point at $pin_name: net [$net getName] is routed again"
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    # full route on the stored guides
+    # After DRT-1231 the calls on the touched nets can stall: run top-21's
+    # second pass stayed at 4,090 violations, 2,184 of them shorts, through
+    # three iterations that took no time. Every signal wire is then destroyed
+    # and the top is routed again on its guides, as the route stage does.
+    if {$violations > 0} {
+        utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net is routed again"
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route -output_drc $drc_report -verbose 1
+        set channel [open $drc_report]
+        set violations [regexp -all -line {violation type} [read $channel]]
+        close $channel
+        utl::info FLW 140 "full route: $violations violations left"
     }
     check_antennas -report_file $build/reports/${eco_output}_antennas.rpt
 
