@@ -1,0 +1,66 @@
+Clean rebuild at the derived outlines (runs lane-16 and top-28)
+===============================================================
+
+Runs lane-16 and top-28 were built by ``make signoff FLOW_THREADS=7 THREADS=7`` in one
+clone of the repository, with ``build/`` linked to a folder of its own under
+``/var/cache``. The clone was made at commit ``137faa2``, whose ``make signoff`` built
+the lane (run lane-16), the top's synthesis, floorplan and power grid, and was stopped
+during the top's global route (run top-23). The clone was then brought to commit
+``ca06b6d`` (control registers placed by their lane pins) and ``make signoff`` was
+started again. It found the content stamps of every lane stage and of the top's first
+three stages unchanged and rebuilt from the top's placement on. Before its ECO stage
+started, the clone was brought to commit ``6f37485``, which changes only
+``flow/scripts/top_eco.tcl`` (a full route on the stored guides when the ECO's route
+stalls) besides records and the pending list, so the ECO ran with that commit's
+script. No stage was run by hand, and every stage input of the build equals that of
+commit ``6f37485``. The run is therefore not a single ``make signoff`` from an empty
+build folder; the fresh clone that was started beside it (a second lane-16) was stopped
+for lack of time.
+
+Lane (run lane-16)
+------------------
+
+Every figure of run lane-16 equals run lane-15's, stage by stage, so the lane flow
+repeats exactly at a pinned thread count. ``signoff run signoff/ddc_lane.toml --record``
+on it gave SIGNOFF PASS (26 passed; not applicable: lock, which has no locked copy in a
+clone, frozen, macros, antenna, rebuilt, levels, faults, and record, whose figures it
+wrote).
+
+=======================  =========  =========  =========
+Worst path (ns)          SS         TT         FF
+=======================  =========  =========  =========
+setup, func              +0.0211    +0.2088    +0.2662
+hold, func               +0.0272    +0.0165    +0.0062
+setup, shift             +0.3579    +0.5246    +0.6166
+hold, shift              +0.0272    +0.0165    +0.0062
+=======================  =========  =========  =========
+
+- setup, func, SS: ``skew[9]`` to ``u_skew/lane_slot[0].u_skew/sum_row[11]``;
+- hold, func and shift, FF: ``u_derivative/derivative[0]`` to the scan input of
+  ``skew[3]``;
+- setup, shift, SS: ``u_buffer/storage_valid[3]`` to ``u_buffer/read_data[13]``.
+
+The outline is 120.582 x 77.76 um (9,376.5 um2, goal 9,410 um2) at 53.75%
+utilisation, with 34,868 cells, no router or DRC violation, 0.33% (2.3 mV) of static
+IR drop, 29.9 ps of clock skew and 22.6 mW.
+
+Top (run top-28)
+----------------
+
+=============================  =========  =========  =========  =======
+Stage                          Setup      TNS        Hold       Cells
+                               (ps)       (ps)       (ps)
+=============================  =========  =========  =========  =======
+placement                      -1.0       -1.5       -30.8      52,023
+clock tree                     +0.8       0          +5.4       57,352
+global route, before repair    -88.5      -1,689.5   -62.9
+global route                   -55.6      -430.8     +3.1       61,842
+detailed route (0 violations)  -91.1      -632.3     -10.6      61,842
+=============================  =========  =========  =========  =======
+
+Setup is read with the flow's 40 ps of extra uncertainty and 10% late derate at the
+lanes' clock pins. The control paths into lane 3 that led run top-21 (-173.9 ps at
+global route) are gone from the worst list. At detailed route the worst endpoints are
+``u_align/address_q[3]`` (-91.1 ps, from lane 3's ``sts_wr_ptr``), lane 3's phase
+copy behind its adder (-52.4 ps) and the first half-band sums of ``u_decimator``
+(-44.0 ps). The worst hold path is ``u_axi/data_q[12]`` on ``clk_cfg`` (-10.6 ps).

@@ -23,38 +23,26 @@ to draw at this scale. It is written by `make readme-picture` from
 
 ## Status
 
-The current revision is not signed off. Since the last sign-off the RTL has changed:
-each lane sends its wrapped exchange slot one cycle early on `xo_next` and `yo_next`,
-and the top registers it below the sending lane, so that every path from a lane pin
-ends at a top register below that lane (review row C1, fixed; the change's own review
-is rows E1 to E6 of `doc/design_review.rst`, and `make exchange-latency` checks the
-three-cycle count of all 40 exchange slots). Both outlines are now derived at the
-floorplan from the cell areas at the 54% and 52% targets (`doc/specification.rst`,
-Outline at RTL freeze): 120.58 x 77.76 um (9,376.5 um2) for the lane and
-644.76 x 107.46 um (69,285.9 um2) for the top, under the outline goals of 9,410 and
-69,320 um2. The top flow now makes the ECO's fixes at the stages where their causes
-arise (the lanes' setup margins from placement on, port buffers at placement,
-long-wire buffers and 15 ps of hold at global route), and its ECO runs in two passes
-(`runs/flow_stages_outline.rst`).
+The lane is signed off at the current revision: run lane-16, built by `make signoff`
+in a clean clone, gave SIGNOFF PASS with `signoff run signoff/ddc_lane.toml --record`
+(26 checks passed; setup +21.1 ps at SS, hold +6.2 ps at FF, 120.58 x 77.76 um,
+9,376.5 um2 against the outline goal of 9,410 um2). The top is not yet signed off at
+this revision. Its run top-28, from the same `make signoff`, routed with no violation at
+-91.1 ps of setup and -10.6 ps of hold (with the flow's lane margins) and is in its
+ECO. The record of the rebuild and the way it was made are in
+`runs/clean_rebuild.rst`; it is not a single `make signoff` from an empty build folder.
 
-The last sign-off is of the frozen RTL before this change, at commit `2bc8d33`:
-SIGNOFF PASS on run lane-9 (26 checks) and on run top-16 (29 checks), with every own
-check passing on them (`runs/top_trunk_area_eco.rst`). The table below gives those
-figures; they do not describe the current RTL or outlines. Run top-17, the same nine
-ECO passes rerun by the committed script on run top-15's route, gave SIGNOFF PASS as
-well (`runs/top_make_rebuild.rst`).
-
-On the current revision, run lane-15 is routed to GDS and views at the derived outline
-(setup +21.1 ps, hold +6.2 ps, no electrical miss, 53.8% utilisation, no router
-violation), and `signoff run` passes every check on it but goals and record, which
-fail only on the pending row and on run lane-9's recorded figures. Run top-21, the top
-on lane-15, is routed with no router violation at -109.3 ps of setup and -0.2 ps of
-hold before its ECO, which has not run; its worst paths run between lane 3 and
-registers far from it. It has not been through `signoff run`, and `make signoff` from a clean checkout has not been
-run at this revision. `signoff/pending` lists the two outline goals with the figures of
-runs lane-9 and top-16. The resizer fault on routed databases is still worked around
-by starting the incremental global router ahead of `repair_timing`, and the ECO still
-makes its hold buffers and their removal in the database itself.
+Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
+outlines) the RTL has changed: each lane sends its wrapped exchange slot one cycle early
+on `xo_next` and `yo_next`, and the top registers it below the sending lane (review row
+C1; rows E1 to E6 of `doc/design_review.rst`; `make exchange-latency`). Both outlines are
+derived at the floorplan from the cell areas at the 54% and 52% targets
+(`doc/specification.rst`, Outline at RTL freeze): 120.58 x 77.76 um for the lane and
+644.76 x 107.46 um (69,285.9 um2, goal 69,320 um2) for the top. The top's placement
+moves each lane's control registers below the lane's pins
+(`flow/scripts/top_lane_cones.tcl`, `runs/top_lane_cones.rst`), and its ECO runs in two
+passes with a full route on the stored guides if its own route stalls.
+`signoff/pending` is empty.
 
 The SRAM Liberty is a typical-only view, so figures that rest on it are estimates.
 
