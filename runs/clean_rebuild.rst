@@ -56,6 +56,7 @@ clock tree                     +0.8       0          +5.4       57,352
 global route, before repair    -88.5      -1,689.5   -62.9
 global route                   -55.6      -430.8     +3.1       61,842
 detailed route (0 violations)  -91.1      -632.3     -10.6      61,842
+ECO, first pass (0 violations) -127.8     -172.9     +1.5       60,776
 =============================  =========  =========  =========  =======
 
 Setup is read with the flow's 40 ps of extra uncertainty and 10% late derate at the
@@ -64,3 +65,24 @@ global route) are gone from the worst list. At detailed route the worst endpoint
 ``u_align/address_q[3]`` (-91.1 ps, from lane 3's ``sts_wr_ptr``), lane 3's phase
 copy behind its adder (-52.4 ps) and the first half-band sums of ``u_decimator``
 (-44.0 ps). The worst hold path is ``u_axi/data_q[12]`` on ``clk_cfg`` (-10.6 ps).
+
+The ECO's first pass took 146 cells on setup paths and 13 clock cells to SLVT, after
+which ``repair_timing`` found no setup miss. It added 78 slew buffers, 25 functional
+hold buffers, 201 behind the lanes and 60 at the scan inputs, and removed 1,430 hold
+buffers that global route's 15 ps had left over their margin, so 1,620 nets were routed
+again (clean after five iterations). Once they were extracted, setup read -127.8 ps
+but TNS only -172.9 ps, on five endpoints. The worst is ``u_align/address_q[0]``
+behind lane 3's ``sts_wr_ptr`` register, whose long wire runs behind one BUFx2 (281 ps
+into the next buffer). New cells are timed without parasitics until their nets are
+routed, and the second pass repairs on the first pass's routes.
+
+The second pass took 32 more cells to SLVT, added 38 slew buffers and 64 long-wire
+buffers, and routed 239 nets again with 461 nets of their neighbours. Its detailed
+route stopped after two iterations (13,146 and 2,059 violations) on a scan-enable pin
+without an access point::
+
+    [ERROR DRT-1231] Pin u_x_exchange\/send_q\[16\]$_DFF_P_/SE does not have access point
+
+as run top-21's second pass had, on ``u_x_exchange/send_q[10]``. The stage destroyed
+that net's wires and called the router again. This record was written while that call
+was running.

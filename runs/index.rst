@@ -879,6 +879,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - 8,626.6
      - ``top_lane_cones.rst``
+   * - top-28, clean rebuild, control registers by their lane pins
+     - fulda_ddc
+     - ECO, first pass (detailed route: -91.1 ps, -10.6 ps)
+     - -127.8
+     - -172.9
+     - +1.5
+     - 0
+     - 0 (router)
+     - 9,039.0
+     - ``clean_rebuild.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)

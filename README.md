@@ -28,8 +28,10 @@ in a clean clone, gave SIGNOFF PASS with `signoff run signoff/ddc_lane.toml --re
 (26 checks passed; setup +21.1 ps at SS, hold +6.2 ps at FF, 120.58 x 77.76 um,
 9,376.5 um2 against the outline goal of 9,410 um2). The top is not yet signed off at
 this revision. Its run top-28, from the same `make signoff`, routed with no violation at
--91.1 ps of setup and -10.6 ps of hold (with the flow's lane margins) and is in its
-ECO. The record of the rebuild and the way it was made are in
+-91.1 ps of setup and -10.6 ps of hold (with the flow's lane margins). Its first ECO
+pass ended clean at -127.8 ps of setup on five endpoints (TNS -172.9 ps) and +1.5 ps of
+hold, and its second pass was in detailed route at this commit, after a pin access
+error (DRT-1231) on a scan-enable pin. The record of the rebuild and the way it was made are in
 `runs/clean_rebuild.rst`; it is not a single `make signoff` from an empty build folder.
 
 Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
