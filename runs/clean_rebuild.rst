@@ -84,5 +84,13 @@ without an access point::
     [ERROR DRT-1231] Pin u_x_exchange\/send_q\[16\]$_DFF_P_/SE does not have access point
 
 as run top-21's second pass had, on ``u_x_exchange/send_q[10]``. The stage destroyed
-that net's wires and called the router again. This record was written while that call
-was running.
+that net's wires and called the router again. That call fell from 14,642 to 3,561
+violations in two iterations and then stalled at 1,488 (545 end-of-line keep-out, 535
+shorts on M2 to M6) for six iterations that took seconds each, as run top-21's had
+stalled at 4,090. After its next call, the stage routes every signal net again on the
+stored guides (``FLW-0139``). This record was written while that was running.
+
+Both passes that met DRT-1231 stalled only after it, while the first pass, without it,
+routed 1,620 nets clean. The full route is a fallback, not a cure: the pin access
+error on scan-enable pins of the exchange's send registers, next to the ECO's new
+cells, is the open weakness of the ECO.
