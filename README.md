@@ -129,7 +129,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the install
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model tests, own tests, `signoff run --only lock,design,bench` and `--only mutants,coverage` at both levels, the lane flow through placement, the floorplan check and `signoff run --early` at both levels (20 to 35 minutes on 15 cores, most of it in the top's mutants and the accumulator-gate build) |
+| `make ci` | the test command: lint, model tests, own tests, `signoff run --only lock,design,bench` and `--only mutants,coverage` at both levels, the lane flow through placement, the floorplan check and `signoff run --early` at both levels (estimated at about 15 minutes on 15 cores, `runs/ci_time.rst`; not yet measured in full) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | every bench run at TAPS 5, 9 and 13 (`tests/run_bench.sh --all`) |
 | `make model-test` | the reference model's own tests and the filter responses |
@@ -141,5 +141,8 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the install
 | `make checks-bad-inputs` | each own check on an input made wrong on purpose, which it must fail (`scripts/bad_inputs.sh`, `runs/own_checks_bad_inputs.rst`) |
 | `make early` | `signoff run --early` at both levels |
 | `make signoff` | rebuilds both levels to GDS, then runs `signoff` on each and `make checks` |
+| `make handoff HANDOFF_RUN=NAME` | collects the top's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC of both modes, with the lane's views, into `build/handoff` with a `MANIFEST` of checksums, run and commit |
+| `make acc-gate-netlist` | the accumulator-gate test on the routed netlists of both levels (`runs/acc_gate_netlist.rst`); `make acc-gate-netlist-bad` passes only when it fails on a netlist with one stage more |
+| `make floorplan-picture` | the top's floorplan with the `clk_core` trunk, root, taps and regional gates (`doc/images/fulda_ddc_floorplan.png`) |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
