@@ -88,9 +88,21 @@ that net's wires and called the router again. That call fell from 14,642 to 3,56
 violations in two iterations and then stalled at 1,488 (545 end-of-line keep-out, 535
 shorts on M2 to M6) for six iterations that took seconds each, as run top-21's had
 stalled at 4,090. After its next call, the stage routes every signal net again on the
-stored guides (``FLW-0139``). This record was written while that was running.
+stored guides (``FLW-0139``).
 
-Both passes that met DRT-1231 stalled only after it, while the first pass, without it,
-routed 1,620 nets clean. The full route is a fallback, not a cure: the pin access
-error on scan-enable pins of the exchange's send registers, next to the ECO's new
-cells, is the open weakness of the ECO.
+The full route did not converge either: 50,366, 11,269, 8,699, 3,133, 2,358, 2,128,
+1,931 and 1,780 violations in its first eight iterations (the route stage had reached
+0 in seven), and the session ended while it ran. The stalled call's 1,488 markers lie
+in the south band at y of 10 to 30 um, most of them between x = 260 and 340 um
+(230 in the 10 um square at x = 300, 172 at x = 290). That is below lane 1's control
+pins (x = 281 to 314 um) and the start of its exchange pins, where
+``flow/scripts/top_lane_cones.tcl`` stacks lane 1's control registers with the
+placer's repeaters of their wires (310 cells, in 2 um columns) beside the exchange
+registers. The cells named most often are the exchange's hold and send registers and
+``lane[1].u_control/offset_q[7]``. The congestion is therefore of the placement's
+making: the first pass still routed there, and the second pass's 132 cells and 700
+rerouted nets did not. The cones need a wider spread, and the placer's repeaters on
+their wires should be removed rather than moved with them.
+
+Run top-28 has no final database, and ``make signoff`` did not reach its sign-off
+step.

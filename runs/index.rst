@@ -881,7 +881,7 @@ detailed routing. Cell area leaves out filler and decap cells.
      - ``top_lane_cones.rst``
    * - top-28, clean rebuild, control registers by their lane pins
      - fulda_ddc
-     - ECO, first pass (detailed route: -91.1 ps, -10.6 ps)
+     - ECO, second pass failed (1,488 router violations, full route at 1,780); figures of the first pass (detailed route: -91.1 ps, -10.6 ps)
      - -127.8
      - -172.9
      - +1.5
