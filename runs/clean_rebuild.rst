@@ -92,7 +92,7 @@ stored guides (``FLW-0139``).
 
 The full route did not converge either: 50,366, 11,269, 8,699, 3,133, 2,358, 2,128,
 1,931 and 1,780 violations in its first eight iterations (the route stage had reached
-0 in seven), and the session ended while it ran. The stalled call's 1,488 markers lie
+0 in seven), and it was still running when this record was written. The stalled call's 1,488 markers lie
 in the south band at y of 10 to 30 um, most of them between x = 260 and 340 um
 (230 in the 10 um square at x = 300, 172 at x = 290). That is below lane 1's control
 pins (x = 281 to 314 um) and the start of its exchange pins, where

@@ -32,7 +32,7 @@ this revision. Its run top-28, from the same `make signoff`, routed with no viol
 pass ended clean at -127.8 ps of setup on five endpoints (TNS -172.9 ps) and +1.5 ps of
 hold, and its second pass stalled at 1,488 router violations after a pin access error
 (DRT-1231) on a scan-enable pin. The fallback full route on the stored guides was at
-1,780 after eight iterations when the session ended. The markers crowd below lane 1's
+1,780 after eight iterations and still running at this commit. The markers crowd below lane 1's
 control pins, where the placement stacks the moved control registers, so the top is not
 signed off at this revision. The record of the rebuild and the way it was made are in
 `runs/clean_rebuild.rst`; it is not a single `make signoff` from an empty build folder.
