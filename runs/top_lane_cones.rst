@@ -76,3 +76,9 @@ wire moved to the far side of the register, behind 300 ps of logic::
 Run top-27 keeps the control registers at the pins, since their far side is a register
 of ``u_registers`` with no logic, and puts the 63 cones whose register has logic beyond
 it half way between the pin and the placer's site.
+
+Run top-28, the clean rebuild with the control registers alone moved, reached global
+route at -55.6 ps (TNS -430.8 ps) and routed clean, but its second ECO pass could not
+be routed below lane 1's control pins, where the moved registers and the placer's
+repeaters of their wires are stacked (``clean_rebuild.rst``). The cones need a wider
+spread before the flow can close on them.
