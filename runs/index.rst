@@ -889,6 +889,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (router)
      - 9,039.0
      - ``clean_rebuild.rst``
+   * - top-29, control cones spread, their placer's buffers removed
+     - fulda_ddc
+     - global route, figures before repair (run stopped)
+     - -173.4
+     - -1,434.7
+     - -34.5
+     - 65 (first route, 44 gcells)
+     - n/a
+     - n/a
+     - ``top_lane_cones.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)

@@ -82,3 +82,23 @@ route at -55.6 ps (TNS -430.8 ps) and routed clean, but its second ECO pass coul
 be routed below lane 1's control pins, where the moved registers and the placer's
 repeaters of their wires are stacked (``clean_rebuild.rst``). The cones need a wider
 spread before the flow can close on them.
+
+Run top-29 tried a wider spread on the same placement: the placer's buffers on the
+moved wires (382) removed rather than moved, and the other cells in columns 2 um wide
+and at most twelve rows deep, overflowing to the neighbouring columns. It was stopped
+after its first global route, which was worse on both counts:
+
+=======  ===========================  ==========================  ================
+Run      Congested gcells             Overflow                    Setup before
+         (south band)                                             repair (ps / TNS)
+=======  ===========================  ==========================  ================
+top-28   3 (x = 320 to 360 um)        8                           -88.5 / -1,690
+top-29   44 (x = 200 to 480 um)       65                          -173.4 / -1,435
+=======  ===========================  ==========================  ================
+
+The worst path of run top-29 is ``u_align/address_q[3]`` (-173.4 ps), behind the
+status pointer of lane 3. Its placer's buffers had been removed along with the others
+before repair, so the wires that the control registers left behind are unbuffered at
+this point. The spread script is not committed. A better direction is to keep the
+control registers out of the columns of the exchange pins, or to place them in the
+band's lower rows, where no exchange register sits.
