@@ -97,8 +97,7 @@ top-29   44 (x = 200 to 480 um)       65                          -173.4 / -1,43
 =======  ===========================  ==========================  ================
 
 The worst path of run top-29 is ``u_align/address_q[3]`` (-173.4 ps), behind the
-status pointer of lane 3. Its placer's buffers had been removed along with the others
-before repair, so the wires that the control registers left behind are unbuffered at
-this point. The spread script is not committed. A better direction is to keep the
+status pointer of lane 3, which is not among the moved cells; why it lost 85 ps against
+run top-28 was not analysed. The spread script is not committed. A better direction is to keep the
 control registers out of the columns of the exchange pins, or to place them in the
 band's lower rows, where no exchange register sits.
