@@ -4,7 +4,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-.PHONY: readme-picture all lint bench model-test acc-gate exchange-latency exchange-latency-bad synth floorplan place early floorplan-check ci signoff views clean
+.PHONY: readme-picture all lint bench model-test acc-gate exchange-latency exchange-latency-bad synth floorplan place early floorplan-check ci signoff signoff-lane signoff-top-flow views clean
 all: place
 
 include flow/flow.mk
@@ -63,9 +63,19 @@ floorplan-check: lane-place top-place
 
 # Both levels are rebuilt to GDS, then the command and the project's own checks
 # run on them. Every step runs, and the target fails at the end if any failed.
-signoff: lane-final lane-views top-final
+# The lane's sign-off needs only the lane: under make -j2 it runs beside the
+# top's stages, which start once the lane's views are written. Its exit status
+# is kept in build/signoff/ddc_lane.status and read at the end.
+signoff-lane: lane-final lane-views
+	@mkdir -p build/signoff; rm -f build/signoff/ddc_lane.status; \
+	signoff run signoff/ddc_lane.toml -j $(THREADS); echo $$? > build/signoff/ddc_lane.status
+
+signoff-top-flow: lane-views
+	$(MAKE) --no-print-directory top-final
+
+signoff: signoff-lane signoff-top-flow
 	@status=0; \
-	signoff run signoff/ddc_lane.toml -j $(THREADS) || status=1; \
+	test "$$(cat build/signoff/ddc_lane.status 2>/dev/null)" = 0 || { echo "signoff: ddc_lane did not pass"; status=1; }; \
 	signoff run signoff/fulda_ddc.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	LEVEL=ddc_lane DATABASE=build/ddc_lane/final.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \

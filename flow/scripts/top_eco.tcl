@@ -249,32 +249,36 @@ proc path_cells {path_ends} {
     return [dict values $cells]
 }
 
-for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    set failing [find_timing_paths -path_delay max -slack_max 5 -group_path_count 2000 -endpoint_path_count 1]
-    utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 5 ps"
-    set candidates {}
-    foreach inst [path_cells $failing] {
-        set hold [worst_pin_slack $inst slack_min]
-        if {$hold ne "" && $hold < 10.0} continue
-        lappend candidates $inst
+proc swap_rounds {} {
+    global swapped
+    for {set round 0} {$round < 6} {incr round} {
+        set changed 0
+        set failing [find_timing_paths -path_delay max -slack_max 5 -group_path_count 2000 -endpoint_path_count 1]
+        utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 5 ps"
+        set candidates {}
+        foreach inst [path_cells $failing] {
+            set hold [worst_pin_slack $inst slack_min]
+            if {$hold ne "" && $hold < 10.0} continue
+            lappend candidates $inst
+        }
+        foreach inst $candidates {
+            if {[swap_threshold $inst SL]} { dict incr swapped setup; set changed 1 }
+        }
+        set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+        utl::info FLW 83 "round $round: [llength $failing] hold endpoints below 0 ps"
+        set candidates {}
+        foreach inst [path_cells $failing] {
+            set setup [worst_pin_slack $inst slack_max]
+            if {$setup ne "" && $setup < 30.0} continue
+            lappend candidates $inst
+        }
+        foreach inst $candidates {
+            if {[swap_threshold $inst R]} { dict incr swapped hold; set changed 1 }
+        }
+        if {!$changed} break
     }
-    foreach inst $candidates {
-        if {[swap_threshold $inst SL]} { dict incr swapped setup; set changed 1 }
-    }
-    set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
-    utl::info FLW 83 "round $round: [llength $failing] hold endpoints below 0 ps"
-    set candidates {}
-    foreach inst [path_cells $failing] {
-        set setup [worst_pin_slack $inst slack_max]
-        if {$setup ne "" && $setup < 30.0} continue
-        lappend candidates $inst
-    }
-    foreach inst $candidates {
-        if {[swap_threshold $inst R]} { dict incr swapped hold; set changed 1 }
-    }
-    if {!$changed} break
 }
+swap_rounds
 utl::info FLW 84 [format "threshold swaps: %d clock, %d setup, %d hold" \
     [dict get $swapped clock] [dict get $swapped setup] [dict get $swapped hold]]
 
@@ -656,6 +660,20 @@ if {[dict size $touched]} {
             lappend locked $inst
         }
     }
+    # New and resized cells keep one site free on either side, so that the
+    # legaliser does not close them up against a locked neighbour whose pins
+    # then lose their access points (run top-28's second pass: DRT-1231 on
+    # u_x_exchange/send_q[16]/SE, and a route that stalled at 1,488
+    # violations in the south band).
+    set padded 0
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+    utl::info FLW 141 "$padded new or changed cells placed with one free site on either side"
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
@@ -784,11 +802,15 @@ if {[dict size $touched]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    # full route on the stored guides
+    # full route on new global routes
     # After DRT-1231 the calls on the touched nets can stall: run top-21's
     # second pass stayed at 4,090 violations, 2,184 of them shorts, through
     # three iterations that took no time. Every signal wire is then destroyed
-    # and the top is routed again on its guides, as the route stage does.
+    # and the top is routed again from a new global route, as the route stage
+    # does. The stored guides no longer fit the cells that two passes moved
+    # and added: run top-28's full route on them was at 1,602 violations
+    # after its last iteration, in the south band below lane 1, where its
+    # route stage had converged to none from the global route's guides.
     if {$violations > 0} {
         utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net is routed again"
         foreach net [$block getNets] {
@@ -796,6 +818,10 @@ if {[dict size $touched]} {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
+        set_global_routing_layer_adjustment M2-M5 0.20
+        set_global_routing_layer_adjustment M6-$top_layer 0.10
+        global_route -congestion_iterations 20 -allow_congestion \
+            -congestion_report_file $build/reports/${eco_output}_congestion.rpt
         detailed_route -output_drc $drc_report -verbose 1
         set channel [open $drc_report]
         set violations [regexp -all -line {violation type} [read $channel]]
@@ -827,6 +853,19 @@ if {[dict size $touched]} {
     }
 } else {
     file copy -force $build/$eco_input.spef $build/$eco_output.spef
+}
+
+# 4. threshold swaps on the pass's own routes
+# The route moves the wires of every net it touches, and a full route on new
+# global routes moves them all, so the swaps of step 2 run once more on the
+# pass's extraction. A swap keeps the cell's footprint and pins, so the
+# routes and the parasitics stay valid, and the database is written again.
+set swapped [dict create clock 0 setup 0 hold 0]
+swap_rounds
+utl::info FLW 142 [format "threshold swaps on the routed pass: %d setup, %d hold" \
+    [dict get $swapped setup] [dict get $swapped hold]]
+if {[dict get $swapped setup] + [dict get $swapped hold]} {
+    write_db $build/$eco_output.odb
 }
 
 set stage $eco_output
