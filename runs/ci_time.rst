@@ -68,7 +68,7 @@ function-fulda_ddc  110 to 119 (6 or 8 threads)  not run (4 threads)
 top-synth           105 to 110                   not run (unchanged)
 early-ddc_lane      41 to 48 (6 or 8 threads)    not run (4 threads)
 early-fulda_ddc     54 to 61 (6 or 8 threads)    not run (4 threads)
-make ci             2,503                        about 900 (estimate)
+make ci             2,503                        about 900 (estimate); 833 measured on the CI machine
 ==================  ===========================  ==============================
 
 The estimate follows the new order. The top's mutants start at once and set the
@@ -88,3 +88,12 @@ The whole ``make ci`` was not run with the new order, because it holds about 16 
 for most of its time. The top's mutants were not run at five threads. The flow steps,
 function steps and early checks were not run again, since only the thread counts of the
 last two changed. The critical path above is an estimate from these figures.
+
+Measured on the CI machine
+--------------------------
+
+The CI machine ran ``.ci/run`` (which calls ``make ci``) at commit ``77b8443``, with the
+new order and thread counts, and it passed in 833 s (13.9 minutes) from an empty home
+folder, apt and pip installs included. The step times of that run were not kept, so the
+split of the 833 s between the steps above is not known.
+

@@ -131,7 +131,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the install
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model tests, own tests, `signoff run --only lock,design,bench` and `--only mutants,coverage` at both levels, the lane flow through placement, the floorplan check and `signoff run --early` at both levels (estimated at about 15 minutes on 15 cores, `runs/ci_time.rst`; not yet measured in full) |
+| `make ci` | the test command: lint, model tests, own tests, `signoff run --only lock,design,bench` and `--only mutants,coverage` at both levels, the lane flow through placement, the floorplan check and `signoff run --early` at both levels (833 s on the CI machine at commit `77b8443`, `runs/ci_time.rst`) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | every bench run at TAPS 5, 9 and 13 (`tests/run_bench.sh --all`) |
 | `make model-test` | the reference model's own tests and the filter responses |
