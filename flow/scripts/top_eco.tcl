@@ -811,10 +811,15 @@ if {[dict size $touched]} {
     # and added: run top-28's full route on them was at 1,602 violations
     # after its last iteration, in the south band below lane 1, where its
     # route stage had converged to none from the global route's guides.
+    # The clock nets keep their wires, so that the tree's latencies stay as
+    # the passes timed them: a trial on that database that routed the clock
+    # nets again as well came out clean, but read -40.3 ps of hold at FF on
+    # scan paths between lane 1's control registers, whose clock arrivals
+    # then lay 100 ps apart (the first pass had ended at +1.5 ps of hold).
     if {$violations > 0} {
-        utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net is routed again"
+        utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net but the clock nets is routed again"
         foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
