@@ -104,5 +104,10 @@ making: the first pass still routed there, and the second pass's 132 cells and 7
 rerouted nets did not. The cones need a wider spread, and the placer's repeaters on
 their wires should be removed rather than moved with them.
 
-Run top-28 has no final database, and ``make signoff`` did not reach its sign-off
-step.
+The full route ended at 1,602 violations after its last iteration (``FLW-0140``), with
++3.2 ps of setup and -1.4 ps of hold in the flow's view. ``make signoff`` went on with
+that database through the final stage and the views. The lane's sign-off in it gave
+SIGNOFF PASS again (27 passed, its record check among them, since its figures equal
+lane-16's), and the top's sign-off was still running when the session ended, so the
+top has no sign-off verdict from this build. Its routing check could not have passed
+with 1,602 router violations. The cause and the fix are in ``top_eco_route.rst``.

@@ -16,23 +16,7 @@ set_propagated_clock [all_clocks]
 
 source flow/scripts/top_lane_margins.tcl
 
-# hold margin behind the lanes
-# The lanes' fast view moves each output arc to the lane's earliest arrival
-# by one shift for every load, and run top-16's ninth pass found 62
-# endpoints behind the lanes below 20 ps of hold after the eighth had taken
-# them to 15 ps. In this session the registers that a lane output reaches
-# take 5 ps more hold uncertainty than the SDC's 8 ps, so that the ECO's hold
-# margin leaves 5 ps more on them. The earlier stages leave this out: on
-# run top-19's tree it took 1,800 more hold buffers into the south band,
-# whose first global route was still in its congestion iterations after an
-# hour (run top-18's had none).
-set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
-set lane_loads {}
-foreach path_end [find_timing_paths -path_delay min -through $lane_outputs -group_path_count 100000 -endpoint_path_count 1] {
-    lappend lane_loads [get_cells -of_objects [get_property $path_end endpoint]]
-}
-set_clock_uncertainty -hold [expr {8 + 5}] [get_pins -of_objects $lane_loads -filter "is_clock"]
-utl::info FLW 131 "[llength $lane_loads] registers behind the lanes with 5 ps more hold uncertainty"
+source flow/scripts/top_eco_hold_margin.tcl
 
 # extracted parasitics of the routed top, each corner read on its own
 # (extract_parasitics in the session annotated one corner only: run top-11's
@@ -87,39 +71,7 @@ source flow/scripts/top_routed_report.tcl
 source flow/scripts/top_clock_points.tcl
 report_clock_points $build/reports/${eco_output}_before_clock_points.rpt
 
-# ECO by threshold swap
-# A cell keeps its footprint and pins when only its threshold changes, so the
-# routed wires and the extracted parasitics stay valid and no net is routed
-# again (the incremental global route of run top-11 failed on the routed
-# top). Flops, clock gates, the lanes and the memories keep their cells.
-set swapped [dict create clock 0 setup 0 hold 0]
-
-proc threshold_of {master} {
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { return $vt }
-    return ""
-}
-
-proc swap_threshold {inst vt} {
-    set master [get_property $inst ref_name]
-    set now [threshold_of $master]
-    if {$now eq "" || $now eq $vt} { return 0 }
-    if {[string match SDF* $master] || [string match ICG* $master] || [string match DFF* $master]} { return 0 }
-    regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_$vt target
-    set cell [get_lib_cells -quiet */$target]
-    if {![llength $cell]} { return 0 }
-    replace_cell $inst [lindex $cell 0]
-    return 1
-}
-
-proc worst_pin_slack {inst kind} {
-    set worst ""
-    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $pin $kind]
-        if {$slack eq "" || $slack eq "INF"} continue
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
+source flow/scripts/top_eco_swaps.tcl
 
 # 1. regional gate clock pins
 # The eleven gate clock pins (the top's gate copies and the lanes' clk_core
@@ -197,87 +149,6 @@ for {set round 0} {$round < 24} {incr round} {
 # (GlobalRouter::addDirtyNet, from dbInst::swapMaster), and a session with
 # only the seventh pass's database, the lanes' margin, repair_design and
 # repair_timing stopped the same way.
-# The clock cells are found from the clock ports through buffers, inverters
-# and gates.
-proc clock_cell_names {} {
-    set block [ord::get_db_block]
-    set names [dict create]
-    set nets {}
-    foreach bterm [$block getBTerms] {
-        if {[string match clk_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-            lappend nets [$bterm getNet]
-        }
-    }
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
-            if {[dict exists $names [$inst getName]]} continue
-            dict set names [$inst getName] 1
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $names
-}
-set clock_cells [clock_cell_names]
-utl::info FLW 85 "[dict size $clock_cells] clock cells"
-proc is_clock_cell {inst} {
-    global clock_cells
-    return [dict exists $clock_cells [get_full_name $inst]]
-}
-
-# The cells of all failing paths are collected before any is swapped, since
-# a swap invalidates the paths that STA returned.
-proc path_cells {path_ends} {
-    set cells [dict create]
-    foreach path_end $path_ends {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [$pin instance]
-            if {$inst eq "NULL" || [is_clock_cell $inst]} continue
-            dict set cells [get_full_name $inst] $inst
-        }
-    }
-    return [dict values $cells]
-}
-
-proc swap_rounds {} {
-    global swapped
-    for {set round 0} {$round < 6} {incr round} {
-        set changed 0
-        set failing [find_timing_paths -path_delay max -slack_max 5 -group_path_count 2000 -endpoint_path_count 1]
-        utl::info FLW 83 "round $round: [llength $failing] setup endpoints below 5 ps"
-        set candidates {}
-        foreach inst [path_cells $failing] {
-            set hold [worst_pin_slack $inst slack_min]
-            if {$hold ne "" && $hold < 10.0} continue
-            lappend candidates $inst
-        }
-        foreach inst $candidates {
-            if {[swap_threshold $inst SL]} { dict incr swapped setup; set changed 1 }
-        }
-        set failing [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
-        utl::info FLW 83 "round $round: [llength $failing] hold endpoints below 0 ps"
-        set candidates {}
-        foreach inst [path_cells $failing] {
-            set setup [worst_pin_slack $inst slack_max]
-            if {$setup ne "" && $setup < 30.0} continue
-            lappend candidates $inst
-        }
-        foreach inst $candidates {
-            if {[swap_threshold $inst R]} { dict incr swapped hold; set changed 1 }
-        }
-        if {!$changed} break
-    }
-}
 swap_rounds
 utl::info FLW 84 [format "threshold swaps: %d clock, %d setup, %d hold" \
     [dict get $swapped clock] [dict get $swapped setup] [dict get $swapped hold]]
@@ -680,33 +551,14 @@ if {[dict size $touched]} {
 
     set changed $touched
 
-    # The neighbours of new and moved cells can lose their pins' access
-    # points (DRT-1231 in run top-11's ECO), so the nets of every cell within
-    # 0.5 um of them in the same row are routed again as well.
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isFiller]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set reach [ord::microns_to_dbu 0.5]
-    set neighbours 0
-    dict for {name state} [cell_state] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        set box [[$block findInst $name] getBBox]
-        if {![dict exists $rows [$box yMin]]} continue
-        foreach entry [dict get $rows [$box yMin]] {
-            lassign $entry x0 x1 other
-            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-                dict set touched [$net getName] $net
-                incr neighbours
-            }
-        }
-    }
-    utl::info FLW 100 "$neighbours nets of neighbouring cells routed again"
+    # The nets of neighbouring cells keep their wires. They were routed again
+    # once a new cell could close up against a neighbour and take its pins'
+    # access points (DRT-1231 in run top-11's ECO), which the free site
+    # around each new or changed cell now prevents (FLW-0141). Routing them
+    # again took in the scan-enable nets of the exchange registers, which
+    # reach 30 to 100 pins across the south band, and run top-31's second
+    # pass stopped on one of their pins (DRT-1231 on
+    # u_x_exchange/send_q[16]/SE) and stalled at 1,492 violations.
 
     # Guides on M2 and M3 serve a short net. A net longer than 20 um gets M4
     # and M5 as well, so that it does not cross the strip on the lower layers.
@@ -751,146 +603,20 @@ if {[dict size $touched]} {
         incr guided
     }
     utl::info FLW 94 "$guided nets given new route guides"
-    # The router can stop with DRT-1231 on a pin next to a new cell, on a net
-    # that was not touched: that net loses its wires too, and the route runs
-    # again.
-    # The router's eleventh iteration on a routed top ran single-threaded
-    # past 40 GB and stopped with signal 11 (run top-15, first fourth pass),
-    # so each call ends after ten iterations and the route is called again
-    # while violations are left.
-    set drc_report $build/reports/${eco_output}_drc.rpt
-    set calls 0
-    set last_violations -1
-    set violations 0
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
-        set route_output [utl::teeStringEnd]
-        if {!$failed} {
-            incr calls
-            set channel [open $drc_report]
-            set violations [regexp -all -line {violation type} [read $channel]]
-            close $channel
-            utl::info FLW 120 "detailed route call $calls: $violations violations left"
-            if {$violations == 0 || $calls >= 3 || ($calls > 1 && $violations == $last_violations)} break
-            set last_violations $violations
-            continue
-        }
-        if {$attempt >= 6 || ![string match *DRT-1231* $message]} {
-            utl::error FLW 97 "detailed route of the ECO failed: $message"
-        }
-        # The pin is read from the router's output, which the session keeps
-        # beside the log: the log file did not yet hold the line when the
-        # error returned (the make rebuild's second pass found no pin there),
-        # and the error itself carries only the message's number. The pin's
-        # name follows the last divider; the cell's name is looked up as the
-        # router writes it (u_x_exchange\/to_lane\[1\]..., as the database
-        # names that cell) and with its dividers unescaped.
-        set pin_name ""
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name
-        set cut [string last / $pin_name]
-        set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\/ /} $inst_name]]
-        }
-        if {$pin_name eq "" || $inst eq "NULL"} {
-            utl::error FLW 98 "DRT-1231 on a pin of no cell found in the database ($pin_name)"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
-        utl::warn FLW 99 "no access point at $pin_name: net [$net getName] is routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    # full route on new global routes
-    # After DRT-1231 the calls on the touched nets can stall: run top-21's
-    # second pass stayed at 4,090 violations, 2,184 of them shorts, through
-    # three iterations that took no time. Every signal wire is then destroyed
-    # and the top is routed again from a new global route, as the route stage
-    # does. The stored guides no longer fit the cells that two passes moved
-    # and added: run top-28's full route on them was at 1,602 violations
-    # after its last iteration, in the south band below lane 1, where its
-    # route stage had converged to none from the global route's guides.
-    # The clock nets keep their wires, so that the tree's latencies stay as
-    # the passes timed them: a trial on that database that routed the clock
-    # nets again as well came out clean, but read -40.3 ps of hold at FF on
-    # scan paths between lane 1's control registers, whose clock arrivals
-    # then lay 100 ps apart (the first pass had ended at +1.5 ps of hold).
-    if {$violations > 0} {
-        utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net but the clock nets is routed again"
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        set_global_routing_layer_adjustment M2-M5 0.20
-        set_global_routing_layer_adjustment M6-$top_layer 0.10
-        global_route -congestion_iterations 20 -allow_congestion \
-            -congestion_report_file $build/reports/${eco_output}_congestion.rpt
-        detailed_route -output_drc $drc_report -verbose 1
-        set channel [open $drc_report]
-        set violations [regexp -all -line {violation type} [read $channel]]
-        close $channel
-        utl::info FLW 140 "full route: $violations violations left"
-    }
-    check_antennas -report_file $build/reports/${eco_output}_antennas.rpt
-
-    set fill_cells {}
-    foreach threshold {L R SL} {
-        foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${size}_ASAP7_75t_$threshold
-        }
-    }
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
+    # The route runs in a session of its own (flow/scripts/top_eco_route.tcl).
+    # In run top-31, after a router call had stopped with DRT-1231, the next
+    # call and then a full route of every signal net but the clocks on a new
+    # global route, both in the same session, each ended at exactly 1,492
+    # violations, while a full route in a new session (run top-30, clock
+    # nets included) routed clean. The router keeps what it has built within
+    # a session, so a route that follows DRT-1231 starts a new one.
 }
-
-write_db $build/$eco_output.odb
-
-# The routed nets changed, so the parasitics are extracted again, each corner
-# read on its own.
-if {[dict size $touched]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/$eco_output.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build/$eco_output.spef
-    }
-} else {
-    file copy -force $build/$eco_input.spef $build/$eco_output.spef
-}
-
-# 4. threshold swaps on the pass's own routes
-# The route moves the wires of every net it touches, and a full route on new
-# global routes moves them all, so the swaps of step 2 run once more on the
-# pass's extraction. A swap keeps the cell's footprint and pins, so the
-# routes and the parasitics stay valid, and the database is written again.
-set swapped [dict create clock 0 setup 0 hold 0]
-swap_rounds
-utl::info FLW 142 [format "threshold swaps on the routed pass: %d setup, %d hold" \
-    [dict get $swapped setup] [dict get $swapped hold]]
-if {[dict get $swapped setup] + [dict get $swapped hold]} {
-    write_db $build/$eco_output.odb
-}
-
-set stage $eco_output
-source flow/scripts/top_routed_report.tcl
-source flow/scripts/top_report.tcl
-report_clock_points $build/reports/${eco_output}_clock_points.rpt
-report_clock_skew > $build/reports/${eco_output}_skew.rpt
-
-# open routes after the last pass
-# No later pass would route them again, so the stage stops on them.
-if {$eco_output eq "6_eco"} {
-    set annotation $build/reports/6_eco_annotation_after.rpt
-    report_parasitic_annotation -report_unannotated > $annotation
-    set channel [open $annotation]
-    set text [read $channel]
-    close $channel
-    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        utl::error FLW 111 "no count of partly unannotated drivers in $annotation"
-    }
-    if {$partial > 0} {
-        utl::error FLW 112 "$partial nets left with open routes after the last pass, see $annotation"
-    }
+write_db $build/${eco_output}_unrouted.odb
+set route_log $build/logs/${eco_output}_route.log
+utl::info FLW 143 "ECO edits written to ${eco_output}_unrouted.odb; the route runs in a new session, see $route_log"
+set ::env(FLOW_ECO_ROUTE) [expr {[dict size $touched] ? "incremental" : "none"}]
+set ::env(FLOW_ECO_ROUTE_DEPTH) 0
+if {[catch {exec openroad -no_init -exit -threads $::env(FLOW_THREADS) -log $route_log \
+        flow/scripts/top_eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 144 "the ECO's route session failed: $message"
 }
