@@ -140,8 +140,14 @@ $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco
 define top_eco_pass
 $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/stamps/$(1).done)
-	rm -f $$@
+	rm -f $$@ $(TOP)/$(2)_route_mode
 	FLOW_ECO_PASS="$(1) $(2)" $$(OPENROAD) -log $(TOP)/logs/$(2).log flow/scripts/top_eco.tcl
+	for depth in 0 1 2 3 4 5; do \
+		FLOW_ECO_PASS="$(1) $(2)" FLOW_ECO_ROUTE_DEPTH=$$$$depth $$(OPENROAD) -log $(TOP)/logs/$(2)_route_$$$$depth.log \
+			flow/scripts/top_eco_route.tcl; status=$$$$?; \
+		if [ $$$$status -eq 0 ]; then break; fi; \
+		if [ $$$$status -ne 3 ] || [ $$$$depth -eq 5 ]; then echo "ECO route session $$$$depth failed ($$$$status)"; exit 1; fi; \
+	done
 	touch $$@
 endef
 $(foreach n,2 3,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))

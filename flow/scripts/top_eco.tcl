@@ -308,7 +308,14 @@ source flow/scripts/top_port_buffers.tcl
 # Run top-13's global route left nets detoured around congestion (770 ps of
 # wire on one net into lane 3): buffered, they are routed again inside their
 # pins' box.
+# The long wires are buffered first, in every pass, on the routes that the
+# pass reads (flow/scripts/top_eco_wires.tcl). repair_design times the nets
+# it makes without parasitics (EST-0027), and in run top-28's first pass it
+# put BUFx2 cells on wires of 33 to 39 fF, which read up to 546 ps of slew
+# once routed (run top-31, wire19576 into place9945/A). Run after it, the
+# long-wire step saw those nets without wires and passed them.
 unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/scripts/top_eco_wires.tcl
 repair_design -slew_margin 10 -cap_margin 10
 # The resizer's timing repair starts the global router's view of the nets on
 # its own, and on some routed databases that view lacks a net: the first
@@ -326,9 +333,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# long wires and useful skew, after the first pass, on its routes
+# useful skew, after the first pass, on its routes
 if {$eco_input ne "5_route"} {
-    source flow/scripts/top_eco_wires.tcl
     source flow/scripts/top_eco_skew.tcl
 }
 
@@ -603,7 +609,9 @@ if {[dict size $touched]} {
         incr guided
     }
     utl::info FLW 94 "$guided nets given new route guides"
-    # The route runs in a session of its own (flow/scripts/top_eco_route.tcl).
+    # The route runs in a session of its own (flow/scripts/top_eco_route.tcl,
+    # started by flow/top.mk once this session has ended, so that no two
+    # sessions hold the design at once: nested, they ran out of memory).
     # In run top-31, after a router call had stopped with DRT-1231, the next
     # call and then a full route of every signal net but the clocks on a new
     # global route, both in the same session, each ended at exactly 1,492
@@ -612,11 +620,8 @@ if {[dict size $touched]} {
     # a session, so a route that follows DRT-1231 starts a new one.
 }
 write_db $build/${eco_output}_unrouted.odb
-set route_log $build/logs/${eco_output}_route.log
-utl::info FLW 143 "ECO edits written to ${eco_output}_unrouted.odb; the route runs in a new session, see $route_log"
-set ::env(FLOW_ECO_ROUTE) [expr {[dict size $touched] ? "incremental" : "none"}]
-set ::env(FLOW_ECO_ROUTE_DEPTH) 0
-if {[catch {exec openroad -no_init -exit -threads $::env(FLOW_THREADS) -log $route_log \
-        flow/scripts/top_eco_route.tcl >@ stdout 2>@ stderr} message]} {
-    utl::error FLW 144 "the ECO's route session failed: $message"
-}
+# The route session (flow/top.mk) reads its mode from this file.
+set channel [open $build/${eco_output}_route_mode w]
+puts $channel [expr {[dict size $touched] ? "incremental" : "none"}]
+close $channel
+utl::info FLW 143 "ECO edits written to ${eco_output}_unrouted.odb; the route follows in a session of its own"

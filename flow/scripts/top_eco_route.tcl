@@ -1,5 +1,5 @@
 # The ECO pass's route, fill, extraction and last swaps, in a session of its
-# own (started by flow/scripts/top_eco.tcl). It reads the pass's edits from
+# own (started by flow/top.mk after flow/scripts/top_eco.tcl). It reads the pass's edits from
 # ${eco_output}_unrouted.odb, where every net to route again has lost its
 # wires and has its guides.
 source flow/scripts/common.tcl
@@ -15,30 +15,26 @@ source flow/scripts/top_eco_swaps.tcl
 source flow/scripts/top_clock_points.tcl
 
 set block [ord::get_db_block]
-set mode $::env(FLOW_ECO_ROUTE)
+set channel [open $build/${eco_output}_route_mode]
+set mode [string trim [read $channel]]
+close $channel
 set depth $::env(FLOW_ECO_ROUTE_DEPTH)
 set drc_report $build/reports/${eco_output}_drc.rpt
 utl::info FLW 145 "ECO route session $depth: $mode route"
 
 # A router call that stops with DRT-1231 leaves the session's router with
 # what it had built, so the route goes on in a new session: the edits, with
-# the named net's wires destroyed, are written again and this script runs
-# once more, at most six times.
+# the named net's wires destroyed, are written again with the mode to take,
+# and the session ends with status 3, on which flow/top.mk starts this script
+# again, at most six times.
 proc route_again_in_new_session {route_mode} {
-    global build eco_output depth
-    if {$depth >= 6} {
-        utl::error FLW 146 "DRT-1231 in six route sessions of the ECO"
-    }
+    global build eco_output
     write_db $build/${eco_output}_unrouted.odb
-    set ::env(FLOW_ECO_ROUTE) $route_mode
-    set ::env(FLOW_ECO_ROUTE_DEPTH) [expr {$depth + 1}]
-    set log $build/logs/${eco_output}_route_[expr {$depth + 1}].log
-    utl::info FLW 147 "route goes on in a new session ($route_mode), see $log"
-    if {[catch {exec openroad -no_init -exit -threads $::env(FLOW_THREADS) -log $log \
-            flow/scripts/top_eco_route.tcl >@ stdout 2>@ stderr} message]} {
-        utl::error FLW 148 "the ECO's route session [expr {$depth + 1}] failed: $message"
-    }
-    exit
+    set channel [open $build/${eco_output}_route_mode w]
+    puts $channel $route_mode
+    close $channel
+    utl::info FLW 147 "the route goes on in a new session ($route_mode)"
+    exit 3
 }
 
 # The pin of a DRT-1231 is read from the router's output, which the session
