@@ -129,15 +129,16 @@ $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 		flow/scripts/top_lane_margins.tcl flow/scripts/top_port_buffers.tcl \
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
-# Two passes, each a target of its own, so that a rebuild that stops resumes
-# at the pass it stopped in. The earlier stages repair with the ECO's lane
-# margins, hold margins, port buffers and long-wire buffers, so the routed
-# top needs one pass for the misses of routing and a second for the misses
-# of the first pass's new nets. A pass's mark is written only once its
-# session ended without error, since the session writes the database before
-# its parasitics and reports. Pass 1 reads the routed top, pass 2 the first
-# pass, and both rerun when the stage's inputs change.
-TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco
+# Three passes, each a target of its own, so that a rebuild that stops
+# resumes at the pass it stopped in. The earlier stages repair with the ECO's
+# lane margins, hold margins, port buffers and long-wire buffers, so the
+# routed top needs one pass for the misses of routing and later passes for
+# the misses of the previous pass's new nets: run top-34's second pass routed
+# clean but left three pins over the slew limit (463.2 ps at
+# eco_hold_52/A), which a later pass buffers. A pass's mark is
+# written only once its route session ended without error. Each pass reads
+# the one before it, and all rerun when the stage's inputs change.
+TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco_2 6_eco
 define top_eco_pass
 $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/stamps/$(1).done)
 	rm -f $$@ $(TOP)/$(2)_route_mode
@@ -150,7 +151,7 @@ $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/st
 	done
 	touch $$@
 endef
-$(foreach n,2 3,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))
+$(foreach n,2 3 4,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP_ECO_CHAIN)),$(word $(n),$(TOP_ECO_CHAIN)))))
 
 $(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.done
 	test -f $@
