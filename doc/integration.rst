@@ -497,23 +497,20 @@ outlines are derived.
    * - Item
      - State and reason
    * - Current lane
-     - Run lane-15 passed every check of ``signoff run`` except goals and record. Goals
-       fails only because its pending row has no miss under it any more (9,376.5 um2
-       against the 9,410 um2 goal), and record because the recorded figures are still
-       run lane-9's. Run lane-16 repeats run lane-15.
+     - Runs lane-16 and lane-17, each a clean clone built by ``make signoff``, gave
+       SIGNOFF PASS at the current revision (setup +21.1 ps at SS, hold +6.2 ps at FF,
+       9,376.5 um2 against the 9,410 um2 goal); their figures are recorded in
+       ``runs/signoff.csv``.
    * - Current top
-     - Run top-21 is routed with no router violation at -109.3 ps of setup and
-       -0.2 ps of hold before its ECO. Its first ECO pass left -104.2 ps on the
-       500 um paths from the west block into ``u_lane3``'s ``ctl_offset`` pins, and
-       its second pass stopped with 4,090 router violations. It has not been through
-       ``signoff run``. Runs top-23 (a clean rebuild) to top-27 stopped at global
-       route, and ``make signoff`` from a clean checkout has not completed at this
-       revision.
+     - Not signed off at this revision. Run top-28's second ECO pass ended at 1,602
+       router violations, and the ECO was reworked (``runs/top_eco_route.rst``): trials
+       of its second pass then routed clean, with -11.6 ps of setup on one lane path
+       (read with the flow's 40 ps lane margin) and three pins over the slew limit.
+       Run top-32, built with the reworked ECO, was in its ECO stage when this note
+       was written, and the top has no ``signoff run`` verdict from it.
    * - Pending
-     - The two outline goals are listed with the figures of the last signed-off runs:
-       9,631 um2 for run lane-9 against 9,410 um2, and 69,931.5 um2 for run top-16
-       against 69,320 um2. The derived outlines of runs lane-15 and top-21 are under
-       their goals.
+     - ``signoff/pending`` is empty: both outlines are under their goals (9,376.5 um2
+       for the lane, 69,285.9 um2 for the top).
    * - SRAM
      - The Liberty is typical-only, so the SRAM's timing is derated by 10% at every
        corner and the power and IR drop that include it are estimates. It has no

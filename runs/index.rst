@@ -199,6 +199,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (router)
      - 4,812.2
      - ``top_lane_cones.rst``
+   * - lane-17, clean clone of commit f7d3573 (run top-32's lane)
+     - ddc_lane
+     - views and sign-off (same figures as lane-16 at every stage; SIGNOFF PASS, 27 passed)
+     - +21.1
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 4,812.2
+     - ``top_eco_route.rst``
    * - top-1, modules kept
      - fulda_ddc
      - power grid (failed)
@@ -899,6 +909,56 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``top_lane_cones.rst``
+   * - top-30, full route on a new global route, clock nets included (trial on top-28's last database)
+     - fulda_ddc
+     - ECO route (trial)
+     - -62.2
+     - -515.2
+     - -40.3
+     - 0
+     - 0 (router)
+     - 9,051.4
+     - ``top_eco_route.rst``
+   * - top-31, second ECO pass with free sites around new cells, route in the edit session (trial on top-28's first pass)
+     - fulda_ddc
+     - ECO, DRT-1231, then 1,492 router violations in three routes
+     - +11.5 (flow's figure)
+     - 0
+     - +1.3
+     - 0
+     - 1,492 (router)
+     - n/a
+     - ``top_eco_route.rst``
+   * - top-32, clean clone of commit f7d3573, moved to adc4f53, e249bdb and d3f685a at the ECO
+     - fulda_ddc
+     - detailed route; ECO in progress at this record
+     - -80.9
+     - -345.3
+     - +4.8
+     - 0
+     - 0 (router)
+     - n/a
+     - ``top_eco_route.rst``
+   * - top-33, second ECO pass with the route in a session of its own, neighbours' nets kept (trial)
+     - fulda_ddc
+     - ECO route (trial), figures read in a new session
+     - -12.5
+     - n/a
+     - n/a
+     - 0
+     - 0 (router), 12 slew misses
+     - 9,051.4
+     - ``top_eco_route.rst``
+   * - top-34, second ECO pass with long wires first (trial)
+     - fulda_ddc
+     - ECO route (trial), figures read in a new session
+     - -11.6
+     - -11.6
+     - +1.4 (flow's figure)
+     - 0
+     - 0 (router), 3 slew misses
+     - 9,053.9
+     - ``top_eco_route.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)

@@ -108,3 +108,80 @@ Flow change (this record's commit)
   took in the large scan-enable nets.
 - The hold margin behind the lanes (``flow/scripts/top_eco_hold_margin.tcl``) and the
   threshold swaps (``flow/scripts/top_eco_swaps.tcl``) are shared by both sessions.
+
+Run top-33: second pass, route in a session of its own
+------------------------------------------------------
+
+Trial of the second pass on run top-28's first ECO pass with the script of commit
+``adc4f53`` (route session started from the edit session, neighbours' nets kept):
+
+- 132 cells added, 239 nets to route again, no neighbour nets;
+- one router call, no DRT-1231: 8,583, 1,420, 630, 145, 46, 3 and 0 violations;
+- 13 more cells to SLVT on the pass's extraction.
+
+The route closes without the scan-enable nets. Two things were left:
+
+- twelve pins over the 320 ps slew limit, read again in a new session on the pass's
+  database: 545.8 ps at ``place9945/A`` and 330 to 403 ps at eleven others. Each is a
+  two-pin net of 33 to 39 fF, 90 to 125 um long in the south band, driven by a BUFx2 or
+  BUFx3: ``wire19576`` and ``wire19574``, which ``repair_design`` made in the first pass,
+  and the placer's buffers ahead of two hold buffers that the first pass placed at their
+  loads. ``repair_design`` sizes the nets it makes without parasitics (``EST-0027``), and
+  the long-wire step, which ran after it, read those nets without wires;
+- setup in the new session: -12.5 ps into ``u_align/ready_q[3]`` (from lane 3's
+  ``sts_ready``, with the flow's 40 ps at the lanes' clock pins) and -4.2 ps into
+  ``u_align/address_q[0]``. The route session's own figure read -1,252.8 ps of WNS
+  (``sta::worst_slack``) with -4.2 ps as its worst reported path; the session that
+  reads the written database and SPEF afresh does not show it, and its cause was not
+  found. The flow's figures after an in-session extraction are therefore to be read
+  against a fresh session's, and sign-off reads the layout on its own.
+
+Run top-32: clean rebuild at commit ``f7d3573``, moved to ``adc4f53`` and ``e249bdb``
+----------------------------------------------------------------------------------------
+
+A fresh clone at commit ``f7d3573`` built with ``make -j2 signoff FLOW_THREADS=7
+THREADS=7`` (build under ``/var/cache``):
+
+- lane-17: every stage's figures equal lane-16's, and its sign-off ran beside the top's
+  stages (``signoff-lane``): SIGNOFF PASS, 27 passed (record included);
+- the top's synthesis, floorplan, power grid, placement and tree gave run top-28's
+  figures, but the placed database differs: detailed placement ended at 588,093.6 um of
+  HPWL against 588,093.8. From there the runs part: global route before repair
+  -100.5 ps, TNS -1,820.5 ps, hold -121.8 ps (top-28: -88.5, -1,689.5, -62.9); after
+  repair -159.0 ps, TNS -1,578.5 ps, hold +3.0 ps; detailed route clean in its iterations
+  at -80.9 ps, TNS -345.3 ps, hold +4.8 ps (top-28: -91.1, -632.3, -10.6). The
+  placement is therefore not repeatable to the last bit at a pinned thread count,
+  while the lane's is.
+
+The clone was moved to commit ``adc4f53`` (route in a session of its own) when its ECO
+stage started, before the first pass had written anything, and ``make`` started again;
+every stage before the ECO kept its content stamp. The first pass's route session
+stopped with DRT-1231 on
+``u_decimator/part[0].hb1[3].u_sum/final_stage.final_q[51]/SE``, and its second
+session (a new process) routed on without that error (12,136 to 45 violations in five
+iterations) until the kernel stopped it for lack of memory: the edit session and the
+first route session still held their databases while the second ran, beside a trial.
+The clone was then moved to commit ``e249bdb``, where ``flow/top.mk`` runs the route
+sessions one after the other, and ``make`` started again from the ECO.
+
+Run top-34: second pass, long wires first
+-----------------------------------------
+
+Trial of the second pass on run top-28's first ECO pass with the long-wire step ahead
+of ``repair_design`` (commit ``e249bdb``'s ``top_eco.tcl``; its route session was
+still started from the edit session):
+
+- the long-wire step buffered 107 pins on the first pass's routes, after which
+  ``repair_design`` found one slew miss (62 before, run top-33);
+- 139 cells added, 246 nets routed again in one call with no DRT-1231: 9,032, 1,593,
+  633, 164, 91, 12 and 0 violations;
+- 8 more cells to SLVT on the pass's extraction.
+
+Read again in a new session on the written database and SPEF: setup -11.6 ps into
+``u_align/ready_q[3]`` (lane 3's ``sts_ready``, read with the flow's 40 ps at the lanes'
+clock pins), no other setup miss, and three pins over the slew limit: 463.2 ps at
+``eco_hold_52/A``, 369.7 ps at ``place9026/A`` and 320.4 ps at ``eco_hold_50/A``. The
+route session's own figures were +9.7 ps of setup and +1.4 ps of hold, so its
+in-session timing again read differently from a new session's. The flow now runs three
+passes (commit ``d3f685a``), so that the last pass's long-wire step sees these pins on
+real routes.

@@ -23,19 +23,24 @@ to draw at this scale. It is written by `make readme-picture` from
 
 ## Status
 
-The lane is signed off at the current revision: run lane-16, built by `make signoff`
+The lane is signed off at the current revision. Run lane-16, built by `make signoff`
 in a clean clone, gave SIGNOFF PASS with `signoff run signoff/ddc_lane.toml --record`
 (26 checks passed; setup +21.1 ps at SS, hold +6.2 ps at FF, 120.58 x 77.76 um,
-9,376.5 um2 against the outline goal of 9,410 um2). The top is not yet signed off at
-this revision. Its run top-28, from the same `make signoff`, routed with no violation at
--91.1 ps of setup and -10.6 ps of hold (with the flow's lane margins). Its first ECO
-pass ended clean at -127.8 ps of setup on five endpoints (TNS -172.9 ps) and +1.5 ps of
-hold, and its second pass stalled at 1,488 router violations after a pin access error
-(DRT-1231) on a scan-enable pin. The fallback full route on the stored guides was at
-1,780 after eight iterations and still running at this commit. The markers crowd below lane 1's
-control pins, where the placement stacks the moved control registers, so the top is not
-signed off at this revision. The record of the rebuild and the way it was made are in
-`runs/clean_rebuild.rst`; it is not a single `make signoff` from an empty build folder.
+9,376.5 um2 against the outline goal of 9,410 um2), and run lane-17, a second clean
+clone, gave the same figures at every stage and SIGNOFF PASS again (27 passed).
+
+The top is not signed off at this revision. Its ECO on the routed top was reworked
+(`runs/top_eco_route.rst`): run top-28's second pass had stopped on a pin without an
+access point (DRT-1231) and every route after it in the same session ended at exactly
+1,492 violations. The route now runs in a session of its own, restarted in a new
+session after DRT-1231, the long wires are buffered before `repair_design`, the nets of
+neighbouring cells keep their wires, and the ECO runs in three passes. Trials of the
+second pass on run top-28's first pass then routed clean in one call (runs top-33 and
+top-34), with -11.6 ps of setup on one lane path (read with the flow's 40 ps lane
+margin) and three pins over the 320 ps slew limit left for a third pass. Run top-32,
+the clean clone that is to carry these changes to sign-off, routed clean at -80.9 ps
+and was in its first ECO pass at this commit; its clone was moved to the ECO's later
+commits when its ECO stage started, so it is not a single `make signoff` from one commit.
 
 Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
 outlines) the RTL has changed: each lane sends its wrapped exchange slot one cycle early
@@ -45,8 +50,9 @@ derived at the floorplan from the cell areas at the 54% and 52% targets
 (`doc/specification.rst`, Outline at RTL freeze): 120.58 x 77.76 um for the lane and
 644.76 x 107.46 um (69,285.9 um2, goal 69,320 um2) for the top. The top's placement
 moves each lane's control registers below the lane's pins
-(`flow/scripts/top_lane_cones.tcl`, `runs/top_lane_cones.rst`), and its ECO runs in two
-passes with a full route on the stored guides if its own route stalls.
+(`flow/scripts/top_lane_cones.tcl`, `runs/top_lane_cones.rst`), and its ECO runs in three
+passes, each with its route in sessions of its own and a full route on a new global
+route if the route stalls.
 `signoff/pending` is empty.
 
 The SRAM Liberty is a typical-only view, so figures that rest on it are estimates.
