@@ -185,3 +185,27 @@ route session's own figures were +9.7 ps of setup and +1.4 ps of hold, so its
 in-session timing again read differently from a new session's. The flow now runs three
 passes (commit ``d3f685a``), so that the last pass's long-wire step sees these pins on
 real routes.
+
+Clock uncertainty set on pins (found on run top-34's database)
+--------------------------------------------------------------
+
+The route session of run top-34 read +9.7 ps of setup where a new session on its
+database read -11.6 ps. Sessions on that database (``diagA`` to ``diagD``, not
+committed) found the cause in the flow's own margins: an uncertainty set on a pin
+replaces the clock's for that pin on both sides, and the side that the command leaves
+out reads 0.
+
+- ``flow/scripts/top_eco_hold_margin.tcl`` set ``-hold 13`` on the clock pins of the
+  828 registers behind the lanes, which then lost the SDC's 25 ps of setup
+  uncertainty: worst setup +9.7 ps with the file as it was, -11.6 ps once ``-setup 25``
+  was set on the same pins. Every ECO pass since the hold margin came in (run top-16)
+  read those registers 25 ps too well on setup.
+- ``flow/scripts/top_lane_margins.tcl`` set ``-setup 65`` on the lanes' clock pins,
+  which then lost the SDC's 8 ps of hold uncertainty: the worst hold path into
+  ``u_lane0`` read +66.0 ps with no uncertainty line, and +58.0 ps with ``-hold 8``
+  set. Placement, the tree, global route and the ECO have repaired hold into the lanes
+  8 ps short since the margin came in (run top-16).
+
+Both files now set the other side to the SDC's value (commit of this record). Sign-off
+reads the SDC alone and was not affected; the top's hold into the lanes and setup
+behind them are therefore to be read at sign-off.

@@ -14,4 +14,15 @@ foreach path_end [find_timing_paths -path_delay min -through $lane_outputs -grou
     lappend lane_loads [get_cells -of_objects [get_property $path_end endpoint]]
 }
 set_clock_uncertainty -hold [expr {8 + 5}] [get_pins -of_objects $lane_loads -filter "is_clock"]
+# A pin's uncertainty replaces the clock's on both sides, and the side left
+# out reads 0: set with -hold alone, these registers lost the SDC's 25 ps of
+# setup uncertainty, and run top-34's second pass read +9.7 ps of setup where
+# its database read -11.6 ps into u_align/ready_q[3]. The setup side keeps
+# the SDC's value, except at a lane's own clock pins, which keep the lanes'
+# setup margin (flow/scripts/top_lane_margins.tcl).
+set top_loads {}
+foreach cell $lane_loads {
+    if {[get_property $cell ref_name] ne "ddc_lane"} { lappend top_loads $cell }
+}
+set_clock_uncertainty -setup 25 [get_pins -of_objects $top_loads -filter "is_clock"]
 utl::info FLW 131 "[llength $lane_loads] registers behind the lanes with 5 ps more hold uncertainty"

@@ -9,6 +9,12 @@
 # global route and the ECO repair with these margins, so that the resizer
 # can still move cells for them. Sign-off reads the SDC alone.
 set_clock_uncertainty -setup [expr {25 + 40}] [get_pins {u_lane*/clk_core u_lane*/clk_sub}]
+# An uncertainty set on a pin replaces the clock's for that pin, and the
+# side it leaves out reads 0: with -setup alone, the checks at the lanes'
+# pins lost the SDC's 8 ps of hold uncertainty in every stage (a trial on run
+# top-34's database read the hold into u_lane0 without any uncertainty, and
+# 8 ps less once it was set). The hold side is therefore set with it.
+set_clock_uncertainty -hold 8 [get_pins {u_lane*/clk_core u_lane*/clk_sub}]
 # Paths out of a lane start with the view's clock-to-output arc, which holds
 # the lane's clock insertion and output path likewise: run top-16's eighth
 # pass read the wrapped exchange slot from u_lane0 into u_y_exchange (review
