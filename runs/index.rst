@@ -929,7 +929,7 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 1,492 (router)
      - n/a
      - ``top_eco_route.rst``
-   * - top-32, clean clone of commit f7d3573, moved to adc4f53, e249bdb and d3f685a at the ECO
+   * - top-32, clean clone of commit f7d3573, moved to adc4f53 and e249bdb at the ECO (two passes)
      - fulda_ddc
      - detailed route; ECO in progress at this record
      - -80.9
@@ -958,6 +958,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0
      - 0 (router), 3 slew misses
      - 9,053.9
+     - ``top_eco_route.rst``
+   * - lane-18 and top-35, clean clone of commit 5017d67 (three ECO passes, both sides of the pins' uncertainty)
+     - both
+     - started at this record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - ``top_eco_route.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both

@@ -162,7 +162,12 @@ session (a new process) routed on without that error (12,136 to 45 violations in
 iterations) until the kernel stopped it for lack of memory: the edit session and the
 first route session still held their databases while the second ran, beside a trial.
 The clone was then moved to commit ``e249bdb``, where ``flow/top.mk`` runs the route
-sessions one after the other, and ``make`` started again from the ECO.
+sessions one after the other, and ``make`` started again from the ECO. Its first
+pass's first route session stopped again with DRT-1231 on the same pin, and the second
+session routed on (524 violations after its first call of ten iterations, still
+falling). The run goes on with that commit's two passes: the third pass (commit
+``d3f685a``) and the margins below came after its ECO had started, so run top-32 reads
+the flow of commit ``e249bdb``.
 
 Run top-34: second pass, long wires first
 -----------------------------------------
@@ -209,3 +214,11 @@ out reads 0.
 Both files now set the other side to the SDC's value (commit of this record). Sign-off
 reads the SDC alone and was not affected; the top's hold into the lanes and setup
 behind them are therefore to be read at sign-off.
+
+Next clean run (runs lane-18 and top-35)
+----------------------------------------
+
+A fresh clone at commit ``5017d67``, which holds every change above, was started with
+``make -j2 signoff FLOW_THREADS=7 THREADS=7`` in a build folder of its own under
+``/var/cache``. Its lane repeats lane-17's inputs; its top stages all change, since
+the lanes' hold uncertainty is read by placement, the tree and global route.

@@ -37,10 +37,14 @@ session after DRT-1231, the long wires are buffered before `repair_design`, the 
 neighbouring cells keep their wires, and the ECO runs in three passes. Trials of the
 second pass on run top-28's first pass then routed clean in one call (runs top-33 and
 top-34), with -11.6 ps of setup on one lane path (read with the flow's 40 ps lane
-margin) and three pins over the 320 ps slew limit left for a third pass. Run top-32,
-the clean clone that is to carry these changes to sign-off, routed clean at -80.9 ps
-and was in its first ECO pass at this commit; its clone was moved to the ECO's later
-commits when its ECO stage started, so it is not a single `make signoff` from one commit.
+margin) and three pins over the 320 ps slew limit left for a third pass. Two flow
+margins were found to take the SDC's uncertainty off the side they did not name: the
+ECO read 828 registers behind the lanes without the 25 ps of setup uncertainty, and
+every top stage read the hold into the lanes without its 8 ps; both now set both sides.
+Run top-32, a clean clone moved to the ECO's commits `adc4f53` and
+`e249bdb` when its ECO started, routed clean at -80.9 ps and was in its first ECO pass
+at this commit. Runs lane-18 and top-35, a fresh clone at commit `5017d67` with every
+change, were started as the single `make signoff` from one commit that the top's sign-off is to come from.
 
 Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
 outlines) the RTL has changed: each lane sends its wrapped exchange slot one cycle early
