@@ -931,7 +931,7 @@ detailed routing. Cell area leaves out filler and decap cells.
      - ``top_eco_route.rst``
    * - top-32, clean clone of commit f7d3573, moved to adc4f53 and e249bdb at the ECO (two passes)
      - fulda_ddc
-     - detailed route; ECO in progress at this record
+     - ECO first pass: route stalled at 524 to 709 violations in the south band, full route on a new global route in progress at this record
      - -80.9
      - -345.3
      - +4.8
@@ -966,6 +966,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - ``top_eco_route.rst``
+   * - top-36, two free sites around each moved control cell (trial, not committed)
+     - fulda_ddc
+     - first global route (72 congested gcells against top-32's 4); stopped
+     - n/a
+     - n/a
+     - n/a
+     - 72 gcells (first route)
      - n/a
      - n/a
      - ``top_eco_route.rst``

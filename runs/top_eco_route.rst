@@ -222,3 +222,26 @@ A fresh clone at commit ``5017d67``, which holds every change above, was started
 ``make -j2 signoff FLOW_THREADS=7 THREADS=7`` in a build folder of its own under
 ``/var/cache``. Its lane repeats lane-17's inputs; its top stages all change, since
 the lanes' hold uncertainty is read by placement, the tree and global route.
+
+Run top-32's first pass: the south band again
+---------------------------------------------
+
+The first pass's second route session (the one after DRT-1231) fell from 25,721 to 524
+violations in its first call of ten iterations, reached 681 after a second call and
+709 after a third. Of the 607 markers after the second call, 448 lie in the
+20 um square at x = 300 to 320 um, y = 10 to 30 um, below lane 1's control pins
+(shorts and end-of-line keep-outs on M2 to M4). The first global route of the same
+run had flagged four gcells at x = 293 to 306 um, y = 5 um, before its congestion
+iterations cleared them. Cell area in that square is 58% after placement (50 to 55% in
+the band around it), so the crowding is in the wires into and past lane 1's pins, not
+in the cells. After the third call the stage fell back to the full route on a new
+global route, which was running at this record.
+
+Run top-36: two free sites around each moved control cell (trial)
+-----------------------------------------------------------------
+
+A trial at commit ``5017d67`` gave every cell that ``top_lane_cones.tcl`` moves two
+free sites on either side for the legaliser. The first global route then flagged 72
+gcells, 70 of them at x = 260 to 380 um (run top-32: 4). The trial was stopped there
+and the change is not committed. Run top-35's first global route, at the same commit
+without the change, is the comparison still to be read.
