@@ -971,7 +971,7 @@ detailed routing. Cell area leaves out filler and decap cells.
      - ``top_eco_route.rst``
    * - top-36, two free sites around each moved control cell (trial, not committed)
      - fulda_ddc
-     - first global route (72 congested gcells against top-32's 4); stopped
+     - first global route (72 congested gcells; top-35 at the same commit without the change: 71); stopped
      - n/a
      - n/a
      - n/a

@@ -244,4 +244,9 @@ A trial at commit ``5017d67`` gave every cell that ``top_lane_cones.tcl`` moves 
 free sites on either side for the legaliser. The first global route then flagged 72
 gcells, 70 of them at x = 260 to 380 um (run top-32: 4). The trial was stopped there
 and the change is not committed. Run top-35's first global route, at the same commit
-without the change, is the comparison still to be read.
+without the change, flagged 71 gcells, 68 of them at x = 240 to 380 um. The free sites
+therefore made no difference. Why runs top-35 and top-36 flag some 70 gcells where runs
+top-28 and top-32 flagged 3 and 4 was not found: the commits differ by the hold
+uncertainty at the lanes' pins, which the placement's and the tree's repairs read, and
+the placements of top-28 and top-32 already differed at the same commit. The count
+before the congestion iterations is therefore no measure of a change that small.
