@@ -250,3 +250,14 @@ top-28 and top-32 flagged 3 and 4 was not found: the commits differ by the hold
 uncertainty at the lanes' pins, which the placement's and the tree's repairs read, and
 the placements of top-28 and top-32 already differed at the same commit. The count
 before the congestion iterations is therefore no measure of a change that small.
+
+Run top-32's first pass: the full route in the same session
+-----------------------------------------------------------
+
+The fallback full route of run top-32's first pass ran in the route session that had
+made the three stalled calls (a session that met no DRT-1231). It ended at exactly the
+709 violations of the call before it, as run top-31's had ended at its calls' 1,492.
+A route after a stalled call in the same session therefore gains nothing, whatever the
+calls ended on. The fallback now writes the database and starts a new session in full
+mode (status 3), as after DRT-1231. That change was made after the run and has not yet
+run; run top-35's build started before it.

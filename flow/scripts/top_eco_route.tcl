@@ -118,8 +118,14 @@ if {$mode eq "incremental"} {
 # again as well came out clean (run top-30), but read -40.3 ps of hold at FF
 # on scan paths between lane 1's control registers, whose clock arrivals then
 # lay 100 ps apart (the first pass had ended at +1.5 ps of hold).
-if {$mode eq "full" || ($mode eq "incremental" && $violations > 0)} {
-    utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net but the clock nets is routed again"
+# The full route runs in a new session as well: run top-32's first pass,
+# whose second route session had met no DRT-1231, ended its full route in
+# that session at exactly the 709 violations of the call before it.
+if {$mode eq "incremental" && $violations > 0} {
+    utl::warn FLW 139 "$violations violations left after the ECO's route: every signal net but the clock nets is routed again, in a new session"
+    route_again_in_new_session full
+}
+if {$mode eq "full"} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
         set wire [$net getWire]
