@@ -43,8 +43,9 @@ ECO read 828 registers behind the lanes without the 25 ps of setup uncertainty, 
 every top stage read the hold into the lanes without its 8 ps; both now set both sides.
 Run top-32, a clean clone moved to the ECO's commits `adc4f53` and
 `e249bdb` when its ECO started, routed clean at -80.9 ps and was in its first ECO pass
-at this commit. Runs lane-18 and top-35, a fresh clone at commit `5017d67` with every
-change, were started as the single `make signoff` from one commit that the top's sign-off is to come from.
+at this commit. Runs lane-18 and top-35, a fresh clone at commit `5017d67`, were started
+before the last change to the ECO's fallback route (commit `bf8d154`), so the top's
+sign-off from one commit is still to be run at the current revision.
 
 Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
 outlines) the RTL has changed: each lane sends its wrapped exchange slot one cycle early
