@@ -138,6 +138,13 @@ $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
 # eco_hold_52/A), which a later pass buffers. A pass's mark is
 # written only once its route session ended without error. Each pass reads
 # the one before it, and all rerun when the stage's inputs change.
+# A route session that stops on anything but status 3 (DRT-1231 or a stalled
+# route, after which the session itself writes the mode to take) leaves the
+# edits as the last session wrote them, and the route goes on from them in
+# full mode in a new session. Run top-37's second pass, on a first pass that
+# the fallback's full route had completed, stopped in its incremental route
+# with signal 11 (checkConnectivity break on net sub1_data[7], after 2.9
+# million violations in the router's first iteration).
 TOP_ECO_CHAIN := 5_route 6_eco_1 6_eco_2 6_eco
 define top_eco_pass
 $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/stamps/$(1).done)
@@ -147,7 +154,12 @@ $(TOP)/stamps/$(2).done: $(if $(filter 5_route,$(1)),$(TOP)/stamps/eco,$(TOP)/st
 		FLOW_ECO_PASS="$(1) $(2)" FLOW_ECO_ROUTE_DEPTH=$$$$depth $$(OPENROAD) -log $(TOP)/logs/$(2)_route_$$$$depth.log \
 			flow/scripts/top_eco_route.tcl; status=$$$$?; \
 		if [ $$$$status -eq 0 ]; then break; fi; \
-		if [ $$$$status -ne 3 ] || [ $$$$depth -eq 5 ]; then echo "ECO route session $$$$depth failed ($$$$status)"; exit 1; fi; \
+		if [ $$$$depth -eq 5 ]; then echo "ECO route session $$$$depth failed ($$$$status)"; exit 1; fi; \
+		if [ $$$$status -ne 3 ]; then \
+			if [ "$$$$(cat $(TOP)/$(2)_route_mode)" = full ]; then echo "ECO route session $$$$depth failed ($$$$status) in full mode"; exit 1; fi; \
+			echo "ECO route session $$$$depth ended with status $$$$status: the route goes on in full mode in a new session"; \
+			echo full > $(TOP)/$(2)_route_mode; \
+		fi; \
 	done
 	touch $$@
 endef

@@ -261,3 +261,31 @@ A route after a stalled call in the same session therefore gains nothing, whatev
 calls ended on. The fallback now writes the database and starts a new session in full
 mode (status 3), as after DRT-1231. That change was made after the run and has not yet
 run; run top-35's build started before it.
+
+Run top-37: the fallback's full route in a new session (trial)
+--------------------------------------------------------------
+
+Commit ``bf8d154``'s fallback was tried at commit ``d50ba08`` on run top-32's first pass,
+from the database that its stalled session had written before its same-session full
+route (``6_eco_1_unrouted.odb``, with the mode file set to ``full``), with seven
+threads in a folder of its own. The new session destroyed every signal wire but the
+clock nets', routed globally and called the router once:
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+1          29,112
+2          2,314
+3          1,358
+4          115
+5          5
+6 and 7    1
+8          0
+=========  ===========
+
+The session took 34 minutes with its extraction and reports. Read in the same session after its
+extraction, with the flow's lane margins: setup +6.9 ps at SS, hold +2.2 ps at FF, no
+endpoint below 0 ps of hold, and 52 threshold swaps on setup paths. The same square
+below lane 1 that held the stalled calls' 709 violations routed clean once the router
+started from a new global route in a new session, as run top-30 had. The trial then
+went on with the second and third passes of commit ``d50ba08`` on that database.

@@ -180,13 +180,44 @@ foreach corner $corners {
 # The route moves the wires of every net it touches, and a full route on new
 # global routes moves them all, so the swaps of step 2 run once more on the
 # pass's extraction. A swap keeps the cell's footprint and pins, so the
-# routes and the parasitics stay valid, and the database is written again.
+# routes and the parasitics stay valid.
+# The extraction rewrites the session's routed wires: on run top-38's routed
+# top they held 7,988,959 wire entries before extract_parasitics and
+# 3,483,266 after it, the router's patches gone. Written after the swaps,
+# such a database broke the next pass's incremental route (run top-37's
+# second pass: 2.9 million violations in the router's first iteration, then
+# signal 11 on a connectivity check). The swaps are therefore made in the
+# database written before the extraction, read into a database of its own,
+# by comparing every cell's master with the session's.
 set swapped [dict create clock 0 setup 0 hold 0]
 swap_rounds
 utl::info FLW 142 [format "threshold swaps on the routed pass: %d setup, %d hold" \
     [dict get $swapped setup] [dict get $swapped hold]]
 if {[dict get $swapped setup] + [dict get $swapped hold]} {
-    write_db $build/$eco_output.odb
+    set written [odb::dbDatabase_create]
+    odb::read_db $written $build/$eco_output.odb
+    set written_block [[$written getChip] getBlock]
+    set applied 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        set copy [$written_block findInst [$inst getName]]
+        if {$copy eq "NULL"} {
+            utl::error FLW 148 "[$inst getName] is not in the written $eco_output.odb"
+        }
+        if {[[$copy getMaster] getName] eq $master_name} continue
+        set master [$written findMaster $master_name]
+        if {$master eq "NULL" || ![$copy swapMaster $master]} {
+            utl::error FLW 149 "[$inst getName] could not take $master_name in the written $eco_output.odb"
+        }
+        incr applied
+    }
+    set expected [expr {[dict get $swapped setup] + [dict get $swapped hold]}]
+    if {$applied > $expected} {
+        utl::error FLW 150 "$applied cells differ from the written $eco_output.odb after $expected swaps"
+    }
+    odb::write_db $written $build/$eco_output.odb
+    odb::dbDatabase_destroy $written
+    utl::info FLW 151 "$applied threshold swaps written into $eco_output.odb as routed"
 }
 
 set stage $eco_output
