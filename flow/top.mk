@@ -125,7 +125,7 @@ $(TOP)/reports/5_route.png: $(TOP)/5_route.odb flow/scripts/top_route_picture.tc
 
 # repair rounds on the routed database
 $(TOP)/stamps/eco: flow-force $(TOP)/5_route.odb $(TOP_COMMON)
-	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_swaps.tcl flow/scripts/top_eco_hold_margin.tcl flow/scripts/top_eco_wires.tcl flow/scripts/top_eco_skew.tcl \
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_swaps.tcl flow/scripts/top_eco_hold_margin.tcl flow/scripts/top_eco_wires.tcl flow/scripts/top_eco_skew.tcl flow/scripts/top_eco_clock_nets.tcl \
 		flow/scripts/top_lane_margins.tcl flow/scripts/top_port_buffers.tcl \
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 

@@ -330,6 +330,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # one of its 26 pins (RSZ-0074). The router is never ended: the stage makes
 # its own guides for the nets it routes again.
 global_route -start_incremental
+# Clock nets over the slew limit are split once the incremental router is
+# started, so that the new nets' parasitics come from their global routes
+# and the repairs below read the leaves' new arrivals: on run top-38's route
+# the split took u_decimator/newest_q[47]'s clock from 435.4 to 292.2 ps at
+# FF, and its hold from -112.2 to +32.4 ps.
+source flow/scripts/top_eco_clock_nets.tcl
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
