@@ -979,6 +979,26 @@ detailed routing. Cell area leaves out filler and decap cells.
      - n/a
      - n/a
      - ``top_eco_route.rst``
+   * - top-37, the fallback's full route in a new session on top-32's stalled first pass, then the second pass (trial at d50ba08)
+     - fulda_ddc
+     - first pass routed clean in 8 iterations; the second pass's incremental route stopped with signal 11 (the first pass's swaps had been written after extraction)
+     - +6.9 (flow's figure)
+     - 0
+     - +2.2 (flow's figure)
+     - n/a
+     - 0 (first pass)
+     - 9,092.6
+     - ``top_eco_route.rst``
+   * - lane-18 and top-38, top-35's build resumed at d50ba08 from global route, ECO at 06a6b31
+     - both
+     - lane: SIGNOFF PASS (27 passed) at d50ba08 and 06a6b31; top: detailed route clean, ECO first pass in its route at this record
+     - -110.7 (route)
+     - -820.9 (route)
+     - -116.2 (route, clock branch)
+     - 0
+     - 0 (route)
+     - 9,099.4 (global route)
+     - ``top_eco_route.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)

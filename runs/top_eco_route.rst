@@ -289,3 +289,79 @@ endpoint below 0 ps of hold, and 52 threshold swaps on setup paths. The same squ
 below lane 1 that held the stalled calls' 709 violations routed clean once the router
 started from a new global route in a new session, as run top-30 had. The trial then
 went on with the second and third passes of commit ``d50ba08`` on that database.
+
+Run top-37's second pass: extraction rewrites the routed wires
+--------------------------------------------------------------
+
+The second pass of commit ``d50ba08`` on top-37's first pass made 189 cells and gave
+363 nets new guides. Its incremental route then counted 1,149,029 violations at 30%
+of the router's first iteration and 2,919,058 at its end, printed
+``Error2: bp.y() >= ep.y()`` on zero-length segments and
+``Error: sub1_data[7] 2 pin not visited #guides = 8``, and stopped with signal 11
+after ``Error: checkConnectivity break, net sub1_data[7]``. flow/top.mk ended the
+stage on the status (139).
+
+The first pass had ended with 52 threshold swaps on its own extraction (FLW-0142),
+and the route session then wrote the database again, after ``extract_parasitics``.
+On the routed database of run top-38 (below), the routed wires held 7,988,959 wire
+entries before ``extract_parasitics`` and 3,483,266 after it in the same session:
+the extraction rewrites the session's wires and drops the router's patches, as the
+comment in ``flow/scripts/top_route.tcl`` already noted for the route stage. Every
+pass since commit ``f7d3573`` that made a swap after its route therefore wrote wires
+that the next pass's router could not read, and the last pass would have handed such
+wires to the GDS.
+
+Fix (commit ``c0a0fdf``): the swaps are written into the database as it was written
+before the extraction, read into a database of its own in the same session, by
+comparing every cell's master with the session's. A trial on run top-38's routed top
+with two swaps wrote 7,988,959 wire entries and both new masters. A route session that
+stops on any status other than 3 now goes on in full mode in a new session, rather
+than ending the stage.
+
+Run top-38: the clean rebuild resumed
+-------------------------------------
+
+The build of runs lane-18 and top-35 (a clone of commit ``5017d67``) had stopped in
+the top's global route when its session ended. The clone was moved to commit
+``d50ba08``, which differs from ``5017d67`` only in ``flow/scripts/top_eco_route.tcl``
+and documents, and ``make -j2 signoff FLOW_THREADS=7 THREADS=7`` was started again.
+The stamps hash each stage's inputs, so the lane and the top's stages up to the tree
+were kept, and the lane's sign-off ran again (SIGNOFF PASS ddc_lane, 27 passed).
+
+- Global route: no overflow after 13 congestion iterations. The repair on its
+  parasitics ended at -9.1 ps of setup (one endpoint, ``lane[3].u_control/skew_q[14]``)
+  and +15.0 ps of hold with the flow's margins, after 538 + 299 slew buffers and
+  289 hold buffers.
+- Detailed route: no violation after eight iterations (31 minutes 48 seconds).
+  Read after its extraction: setup -110.7 ps (TNS -820.9 ps) at SS, hold -116.2 ps at
+  FF, 54 pins over the 320 ps slew limit.
+
+The hold miss is in the clock tree. The branch ``clknet_2_1_0_clk_core_tap_lane1``
+(one BUFx12f to 14 leaf buffers over 53 um of the south band below lane 1) carried
+100 fF of wire in its SPEF, against 49 fF in run top-32, and its global route had
+taken 38 guide boxes on M6 and 14 on M7 against 12 and 4 in run top-32. Its leaf
+inputs had 435 to 439 ps of slew at SS, and the registers behind leaf 1 had their
+clock at 439.4 ps at FF where the lane that drives them had its clock pin at 133.2 ps
+(``u_lane0/bb_data[47]`` to ``u_decimator/newest_q[47]``: -116.2 ps of hold). The
+latest ``clk_core`` arrival at SS was 692.7 ps, over the 595 ps insertion target.
+At the tree stage the same branch had no slew miss: the detour came with the global
+route in the crowded band.
+
+Fix (commit ``06a6b31``, ``flow/scripts/top_eco_clock_nets.tcl``): each pass splits
+a clock net with a load over 300 ps of slew at SS where its loads lie furthest apart,
+and puts a buffer of the driver's cell at the centre of the group whose removal leaves
+the driver's net the shorter span; both nets are routed again by the pass, inside the
+box of their pins. The split runs after the incremental global router has started, so
+that the two nets' parasitics come from their global routes. On the routed database,
+the ten western leaves went behind the new buffer at (291.6, 21.5) um, and
+``u_decimator/newest_q[47]``'s clock came to 292.2 ps at FF and its hold to +32.4 ps.
+
+The ECO was started twice on this database: at commit ``c0a0fdf`` (stopped in its
+first pass's route when the clock branch was found) and at commit ``06a6b31``. The
+second is the run's ECO. Its first pass split the branch (FLW-0153), swapped 161
+cells on setup, made 376 hold buffers in the functional mode, 181 behind the lanes
+and 70 at the scan inputs, removed the hold buffers over their margin, and gave
+2,092 nets to the route. The first route session stopped on DRT-1231 at
+``lane[1].u_control/offset_q[8]/SE`` (the scan-enable net that held the south band's
+markers in run top-32) and the second went on in a new session: 24,097 violations after
+the first iteration, 2,686 after the ninth, about four minutes an iteration.
