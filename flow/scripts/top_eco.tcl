@@ -627,7 +627,24 @@ if {[dict size $touched]} {
 }
 write_db $build/${eco_output}_unrouted.odb
 # The route session (flow/top.mk) reads its mode from this file.
+# A pass that routes more than 1,000 nets again takes the full route on new
+# global routes (every signal wire but the clock nets' destroyed) at once.
+# On the first passes, which route some 2,000 nets again, the incremental
+# route crawled through the south band: run top-32's stalled at 524 to 709
+# violations over three calls, and run top-38's second route session went
+# from 24,097 violations after its first iteration to 1,912 after its tenth,
+# about four minutes an iteration,
+# while the full route of run top-37 on the same kind of pass routed clean in
+# eight iterations and 34 minutes with its extraction. Smaller passes keep
+# the incremental route (run top-33's second pass: clean in one call).
+set route_mode none
+if {[dict size $touched] > 1000} {
+    set route_mode full
+} elseif {[dict size $touched]} {
+    set route_mode incremental
+}
+utl::info FLW 155 "[dict size $touched] nets to route again: $route_mode route"
 set channel [open $build/${eco_output}_route_mode w]
-puts $channel [expr {[dict size $touched] ? "incremental" : "none"}]
+puts $channel $route_mode
 close $channel
 utl::info FLW 143 "ECO edits written to ${eco_output}_unrouted.odb; the route follows in a session of its own"
