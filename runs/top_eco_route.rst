@@ -365,3 +365,40 @@ and 70 at the scan inputs, removed the hold buffers over their margin, and gave
 ``lane[1].u_control/offset_q[8]/SE`` (the scan-enable net that held the south band's
 markers in run top-32) and the second went on in a new session: 24,097 violations after
 the first iteration, 2,686 after the ninth, about four minutes an iteration.
+
+Run top-38's first pass: the incremental route in the south band
+----------------------------------------------------------------
+
+After its first call of ten iterations, the second route session had 1,912
+violations left, all 1,715 markers of its report at x = 280 to 340 um, y = 10 to
+30 um (837 in x = 320 to 340 um, y = 10 to 20 um): end-of-line keep-outs and shorts on
+M2 to M4. The pass's placed database holds, in the 20 x 18 um window at x = 320 to
+340 um, y = 8 to 26 um, 251.4 um2 of cells (70% of the window, fill left out) with
+4,633 signal pins: 569 cells of the top's flattened logic, 175 of the decimator, 54 of
+the exchange registers, 313 of the pass's hold buffers and 146 older ones, 331
+repeaters (repair, long-wire and slew buffers), 82 clock buffers and clock loads, and
+above 37 of the ``out_data`` port pins on the edge below. The pass's hold buffers form chains of 8 to
+13 BUFx2 ahead of ``u_decimator/newest_q``, ``u_x_exchange/send_q``,
+``u_y_exchange/send_q`` and the exchange ``hold_q`` registers, which take lane outputs
+below lane 1. The tree stage leaves the top's register groups 40 to 100 ps behind
+the lanes' registers at SS (``flow/scripts/top_cts.tcl``, trunk balance), so every
+such path needs that much hold delay, and the ECO counts 9 ps a buffer at FF where a
+BUFx2 gives 13 to 19 ps.
+
+The second call started at 3,807 violations. The ECO was stopped there, and the pass's
+route policy changed (commit ``95d24af``): a pass that routes more than 1,000 nets
+again takes the full route on new global routes at once, in its first route session;
+smaller passes keep the incremental route. The ECO of run top-38 was started again at
+that commit.
+
+Run top-39: hold delay cells in the first pass (trial)
+------------------------------------------------------
+
+A trial of the first pass at commit ``06a6b31``, with the ECO's hold chains made of
+HB4xp67 (36 to 41 ps at FF against 13 to 19 ps for a BUFx2 at the same loads, 1.4 times
+the area) and counted at 30 ps a cell, made 138 functional, 139 lane and 23 shift-mode
+hold cells (run top-38: 376, 181 and 70 BUFx2). In the window above it left 238.3 um2
+of cells (66%) and 4,183 signal pins (top-38: 251.4 um2 and 4,633): the hold cells are
+a tenth of the window's pins, and the rest is the band's own logic, repeaters and
+clock cells. The platform bars the HB cells with every other ``*xp*`` cell, and their
+pin access in this band was not tried at sign-off; the change is not committed.

@@ -23,29 +23,32 @@ to draw at this scale. It is written by `make readme-picture` from
 
 ## Status
 
-The lane is signed off at the current revision. Run lane-16, built by `make signoff`
-in a clean clone, gave SIGNOFF PASS with `signoff run signoff/ddc_lane.toml --record`
-(26 checks passed; setup +21.1 ps at SS, hold +6.2 ps at FF, 120.58 x 77.76 um,
-9,376.5 um2 against the outline goal of 9,410 um2), and run lane-17, a second clean
-clone, gave the same figures at every stage and SIGNOFF PASS again (27 passed).
+The lane is signed off at the current revision. Run lane-18, `make signoff` in a clean
+clone of commit `5017d67` that was resumed at commits `d50ba08`, `c0a0fdf`, `06a6b31`
+and `95d24af` (none of which changes a lane input), gave SIGNOFF PASS ddc_lane with 27
+checks passed at `5017d67`, `d50ba08`, `06a6b31` and `95d24af` (the make at `c0a0fdf`
+was stopped before its lane sign-off ended): setup +21.1 ps at SS, hold +6.2 ps at FF,
+120.58 x 77.76 um, 9,376.5 um2 against the outline goal of 9,410 um2, the figures of
+runs lane-16 and lane-17.
 
-The top is not signed off at this revision. Its ECO on the routed top was reworked
-(`runs/top_eco_route.rst`): run top-28's second pass had stopped on a pin without an
-access point (DRT-1231) and every route after it in the same session ended at exactly
-1,492 violations. The route now runs in a session of its own, restarted in a new
-session after DRT-1231, the long wires are buffered before `repair_design`, the nets of
-neighbouring cells keep their wires, and the ECO runs in three passes. Trials of the
-second pass on run top-28's first pass then routed clean in one call (runs top-33 and
-top-34), with -11.6 ps of setup on one lane path (read with the flow's 40 ps lane
-margin) and three pins over the 320 ps slew limit left for a third pass. Two flow
-margins were found to take the SDC's uncertainty off the side they did not name: the
-ECO read 828 registers behind the lanes without the 25 ps of setup uncertainty, and
-every top stage read the hold into the lanes without its 8 ps; both now set both sides.
-Run top-32, a clean clone moved to the ECO's commits `adc4f53` and
-`e249bdb` when its ECO started, routed clean at -80.9 ps and was in its first ECO pass
-at this commit. Runs lane-18 and top-35, a fresh clone at commit `5017d67`, were started
-before the last change to the ECO's fallback route (commit `bf8d154`), so the top's
-sign-off from one commit is still to be run at the current revision.
+The top is not signed off at this revision. Run top-38, the top of the same build,
+routed clean and is in its ECO (`runs/top_eco_route.rst`). Three faults of the ECO were
+found on it and on the trial top-37, and fixed:
+- threshold swaps after a pass's route were written after the extraction, which
+  rewrites the routed wires, and the next pass's route then stopped with signal 11
+  (commit `c0a0fdf`);
+- a clock branch below lane 1 had detoured at global route to 100 fF of wire: 439 ps
+  of slew at its leaves, 692.7 ps of `clk_core` latency and -116.2 ps of hold at FF
+  behind it. Each pass now splits a clock net over 300 ps of slew (commit `06a6b31`);
+- the incremental route of a first pass (2,092 nets) crawled through the south band at
+  four minutes an iteration, where a full route on new global routes had routed such a
+  pass clean in eight iterations (run top-37). A pass over 1,000 nets now takes the
+  full route at once (commit `95d24af`).
+
+The south band below lane 1 (x = 280 to 340 um) stays the top's routing risk. Every
+pass puts its hold chains for the lanes' outputs there, since the tree leaves the top's
+register groups 40 to 100 ps behind the lanes' registers, and the window at x = 320 to
+340 um held 4,633 signal pins in 360 um2 in run top-38's first pass.
 
 Since the last top sign-off (run top-16 at commit `2bc8d33`, frozen RTL and fixed
 outlines) the RTL has changed: each lane sends its wrapped exchange slot one cycle early
@@ -71,41 +74,41 @@ most of it in the two half-band decimators.
 
 ## Targets and results
 
-These are the figures of the last sign-off, of the frozen RTL before the exchange
-change and of the fixed outlines (122.58 x 78.57 um and 647.51 x 108.00 um). Setup is
-at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold at FF with
-8 ps. Lane figures come from `signoff` on run lane-9 (`runs/lane_pin_width.rst`, the figures of
-lane-8) unless another run is named, top figures from `signoff` on run top-16
-(`runs/top_trunk_area_eco.rst`), all listed in `runs/index.rst`.
+The lane column holds the current revision's figures, from `signoff` on run lane-18
+(`make signoff` in a clean clone, commit `95d24af`). The top column holds those of the
+last top sign-off, run top-16 at commit `2bc8d33` (`runs/top_trunk_area_eco.rst`), which
+predates the exchange change and the derived outlines (the top was then 647.51 x
+108.00 um). Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold
+at FF with 8 ps. All runs are listed in `runs/index.rst`.
 
-| Target | Limit | ddc_lane | fulda_ddc | Run |
+| Target | Limit | ddc_lane, lane-18 | fulda_ddc, top-16 | Source |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +4.3 ps | +11.9 ps (TT +200.2, FF +230.1 ps) | lane-9 sign-off, top-16 sign-off |
-| Hold, FF, func | 0 ps | +3.0 ps | +2.5 ps (TT +5.7, SS +7.9 ps) | lane-9 sign-off, top-16 sign-off |
-| Setup / hold, shift | 0 ps | +356.2 / +3.0 ps | +684.5 / +7.9 ps at SS, +2.5 ps hold at FF | lane-9 sign-off, top-16 sign-off |
-| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | lane-8 sign-off |
-| Output delay / hold on clk_core | 400 / 30 ps | lane budgets met | in SDC | lane-8 sign-off |
+| Setup, SS, func | 0 ps | +21.1 ps (TT +208.8, FF +266.2 ps) | +11.9 ps (TT +200.2, FF +230.1 ps) | sign-off |
+| Hold, FF, func | 0 ps | +6.2 ps (TT +16.5, SS +27.2 ps) | +2.5 ps (TT +5.7, SS +7.9 ps) | sign-off |
+| Setup / hold, shift | 0 ps | +357.9 ps at SS / +6.2 ps at FF | +684.5 / +7.9 ps at SS, +2.5 ps hold at FF | sign-off |
+| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | sign-off |
+| Output delay / hold on clk_core | 400 / 30 ps | met: output setup +108.4 ps at SS, output hold +48.7 ps at FF | in SDC | sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
-| clk_core insertion | 595 ps | 226.5 ps mean arrival in the lane | 530.7 ps latest sink, flat | lane-8 sign-off, top-16 (`scripts/trunk_report.tcl`) |
-| clk_core skew, partition / block | 80 / 100 ps | 26.3 ps (26.1 ps flat) | 56.8 ps in the top, 68.8 ps block-wide | lane-8 sign-off, top-16 (`scripts/trunk_report.tcl`) |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates) | 15.9 ps, flat at SS on the stitched SPEF | lane-6, top-16 (`scripts/trunk_report.tcl`) |
-| clk_sub insertion / skew | 350 / 80 ps | 142.3 / 5.2 ps | 130.7 to 140.4 / 4.0 ps, flat | lane-7, top-16 (`scripts/trunk_report.tcl`) |
-| Gate enables against their own gate clock | met | met, over 400 ps to spare | decimator gate moved with its enable | lane-6, top-8 |
-| SLVT share | at most 32% | 1.3% | 7.9% | lane-9, top-16 final (`scripts/check_slvt.tcl`) |
-| Utilisation | 54% lane, 52% top | 52.2% | 51.98% of the area outside the lanes and halos | `scripts/check_utilisation.tcl` on lane-9 and top-16 final |
+| clk_core insertion | 595 ps | 229.8 ps mean arrival at SS | 530.7 ps latest sink, flat | sign-off; top-16 `scripts/trunk_report.tcl` |
+| clk_core skew, partition / block | 80 / 100 ps | 29.9 ps | 56.8 ps in the top, 68.8 ps block-wide | sign-off; top-16 `scripts/trunk_report.tcl` |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 15.9 ps, flat at SS on the stitched SPEF | top-16 `scripts/trunk_report.tcl` |
+| clk_sub insertion / skew | 350 / 80 ps | 118.4 ps mean arrival at SS / 15.6 ps port register skew | 130.7 to 140.4 / 4.0 ps, flat | sign-off; top-16 `scripts/trunk_report.tcl` |
+| Gate enables against their own gate clock | met | met, over 400 ps to spare (run lane-6) | decimator gate moved with its enable (run top-8) | |
+| SLVT share | at most 32% | 1.3% (run lane-9) | 7.9% | `scripts/check_slvt.tcl` |
+| Utilisation | 54% lane, 52% top | 53.75% | 51.98% of the area outside the lanes and halos | sign-off; `scripts/check_utilisation.tcl` on top-16 final |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
-| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | lane-8 sign-off |
-| Static IR drop | 1% lane, 2% top (3% total) | 0.27% | 1.53% (10.7 mV; memory power an estimate) | lane-9 sign-off, top-16 sign-off |
-| DRC / LVS | clean | 0 / pass | 0 / pass (routing check: no marker) | lane-9 sign-off, top-16 sign-off |
+| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | sign-off |
+| Static IR drop | 1% lane, 2% top (3% total) | 0.33% (2.3 mV) | 1.53% (10.7 mV; memory power an estimate) | sign-off |
+| DRC / LVS | clean | 0 / pass | 0 / pass (routing check: no marker) | sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 (lane-8 RTL) | 28 of 30, 17 of 20 | `signoff run`, lane-9 and top-16 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | `signoff run`, lane-9 and top-16 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 14 of 20 (70%) | 28 of 30, 17 of 20 | sign-off |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final`, lane-9 and top-16 |
+| Scan shift through every chain | all chains | 10 of 10 (run lane-9) | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
 | Flat timing, both modes, SS and FF | 0 ps | | setup +5.0 ps (func SS); hold +2.5 ps at FF, +7.9 ps at SS; shift +356.2 ps setup | `scripts/flat_timing.tcl` on the stitched SPEF, lane-9 with top-16 |
-| Cells | 26,000 lane, 20,000 top (estimates) | 34,855 routed | 59,289 routed (49,988 synthesised), 8,900.9 um2 | lane-9, top-16 |
+| Cells | 26,000 lane, 20,000 top (estimates) | 34,868 routed (33,341 synthesised), 4,779.4 um2 | 59,289 routed (49,988 synthesised), 8,900.9 um2 | sign-off |
 
 Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
 worse than the top does with the lanes' views, which fold each lane's clock insertion
