@@ -989,15 +989,25 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0 (first pass)
      - 9,092.6
      - ``top_eco_route.rst``
-   * - lane-18 and top-38, top-35's build resumed at d50ba08 from global route, ECO at 06a6b31
+   * - lane-18 and top-38, top-35's build resumed at d50ba08 from global route, ECO at 95d24af
      - both
-     - lane: SIGNOFF PASS (27 passed) at d50ba08 and 06a6b31; top: detailed route clean, ECO first pass in its route at this record
-     - -110.7 (route)
-     - -820.9 (route)
-     - -116.2 (route, clock branch)
+     - lane: SIGNOFF PASS (27 passed) at 5017d67, d50ba08, 06a6b31 and 95d24af; top: detailed route clean, first ECO pass clean (full route), second pass in its route at this record
+     - +8.0 (first pass; route: -110.7)
+     - 0 (first pass; route: -820.9)
+     - -63.5 (first pass, split clock branch; route: -116.2)
      - 0
-     - 0 (route)
-     - 9,099.4 (global route)
+     - 0 (first pass)
+     - 9,095.2 (first pass)
+     - ``top_eco_route.rst``
+   * - top-39, hold chains of HB4xp67 in the first pass (trial at 06a6b31)
+     - fulda_ddc
+     - first pass's incremental route: 321 violations after ten iterations (top-38 with BUFx2: 1,912), 371 after nine more
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 371
+     - n/a
      - ``top_eco_route.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both

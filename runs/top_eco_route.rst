@@ -400,5 +400,34 @@ the area) and counted at 30 ps a cell, made 138 functional, 139 lane and 23 shif
 hold cells (run top-38: 376, 181 and 70 BUFx2). In the window above it left 238.3 um2
 of cells (66%) and 4,183 signal pins (top-38: 251.4 um2 and 4,633): the hold cells are
 a tenth of the window's pins, and the rest is the band's own logic, repeaters and
-clock cells. The platform bars the HB cells with every other ``*xp*`` cell, and their
+clock cells. Its incremental route, after the same DRT-1231 restart, went from 23,007
+violations after the first iteration to 321 after the tenth (run top-38 with BUFx2
+chains: 24,097 and 1,912), and the second call stood at 363 to 371 after nine more
+iterations. The platform bars the HB cells with every other ``*xp*`` cell, and their
 pin access in this band was not tried at sign-off; the change is not committed.
+
+Run top-38's first pass with the full route
+-------------------------------------------
+
+At commit ``95d24af`` the first pass made the same edits (2,092 nets to route again,
+FLW-0155) and routed them in full mode in its first session: 29,051 violations after
+the first iteration, then 2,478, 1,373, 121, 14, 2, 2 and none after the eighth. The
+session wrote its 79 threshold swaps into the database as routed (FLW-0151). Read after
+its extraction with the flow's margins: setup +8.0 ps at SS, hold -63.5 ps at FF.
+
+The hold miss is the split branch again. The full route took the new net
+``eco_clock_0_net19365`` (one BUFx12f to ten leaf buffers) to 56 fF, and its wire to
+``clkbuf_leaf_13_clk_core_tap_lane1`` to 58.1 ps at SS: the registers behind that leaf
+had their clock at 369.6 ps at FF against 253.1 ps for those behind leaf 14 on the same
+branch (scan path ``u_x_exchange/send_q[50]`` to
+``u_x_exchange/to_lane[1].from_relative[1].used.to_slot[0].hold_q[5]``, -63.5 ps), and
+the latest ``clk_core`` arrival at SS was 614.0 ps, over the 595 ps insertion target.
+The next slowest clock wires on that database take 26.3 to 47.4 ps at SS (the SRAMs'
+clock nets and the trees' first nets in the west block). A second split of that net at
+the 50 ps mark was tried in a session on the pass's database: the leaf stayed on the
+original net and still read 85.0 ps from its driver, since its route is the one to
+change, and a new estimate of the unsplit net's parasitics
+(``est::estimate_parasitic_net``) stopped that session with signal 11. Neither is
+committed. The second pass (856 nets, incremental route) went on at commit
+``95d24af``, which repairs the hold of those paths with buffers and leaves the latency.
+

@@ -32,7 +32,9 @@ was stopped before its lane sign-off ended): setup +21.1 ps at SS, hold +6.2 ps 
 runs lane-16 and lane-17.
 
 The top is not signed off at this revision. Run top-38, the top of the same build,
-routed clean and is in its ECO (`runs/top_eco_route.rst`). Three faults of the ECO were
+routed clean, and its first ECO pass routed clean with setup +8.0 ps at SS and hold
+-63.5 ps at FF (read with the flow's margins); its second pass was routing at this
+commit (`runs/top_eco_route.rst`). Three faults of the ECO were
 found on it and on the trial top-37, and fixed:
 - threshold swaps after a pass's route were written after the extraction, which
   rewrites the routed wires, and the next pass's route then stopped with signal 11
@@ -45,7 +47,10 @@ found on it and on the trial top-37, and fixed:
   pass clean in eight iterations (run top-37). A pass over 1,000 nets now takes the
   full route at once (commit `95d24af`).
 
-The south band below lane 1 (x = 280 to 340 um) stays the top's routing risk. Every
+The first pass's full route detoured the split branch's new net in turn (56 fF, the
+latest `clk_core` arrival 614.0 ps at SS against the 595 ps target), which no pass
+mends yet. The south band below lane 1 (x = 280 to 340 um) stays the top's routing
+risk. Every
 pass puts its hold chains for the lanes' outputs there, since the tree leaves the top's
 register groups 40 to 100 ps behind the lanes' registers, and the window at x = 320 to
 340 um held 4,633 signal pins in 360 um2 in run top-38's first pass.
