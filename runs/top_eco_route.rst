@@ -431,3 +431,14 @@ change, and a new estimate of the unsplit net's parasitics
 committed. The second pass (856 nets, incremental route) went on at commit
 ``95d24af``, which repairs the hold of those paths with buffers and leaves the latency.
 
+
+Run top-38's second and third passes
+------------------------------------
+
+The second pass (commit ``95d24af``) found no clock net over the slew limit, gave 856
+nets to the route, and routed them incrementally in one call: 15,449 violations after
+the first iteration, 92 after the seventh, none at the end of the call; its eighth
+iteration ran on one thread for about 25 minutes at 18.6 GB. One hold swap was written
+into the database as routed. Read after its extraction with the flow's margins: setup
++7.6 ps at SS (TNS 0), hold +0.4 ps at FF, 9,153.0 um2 of cells. The third pass made
+11 cells (two hold buffers behind the lanes) and gave 25 nets to an incremental route.
