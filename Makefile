@@ -47,10 +47,10 @@ floorplan: lane-floorplan top-floorplan
 place: lane-place top-place
 views: lane-views top-final top-views
 
-# the README's picture, at 0.4 um a pixel
-readme-picture: top-place
-	FLOW_DIR=build/fulda_ddc FLOW_STAGE=3_place PICTURE_RESOLUTION=0.4 PICTURE_FILE=doc/images/fulda_ddc_placed.png \
-		$(OPENROAD_GUI) -log build/fulda_ddc/logs/readme_picture.log flow/scripts/top_picture.tcl
+# the README's picture of the routed top, at 0.5 um a pixel
+readme-picture: top-final
+	FLOW_DIR=build/fulda_ddc PICTURE_RESOLUTION=0.5 PICTURE_FILE=doc/images/fulda_ddc_top.png \
+		$(OPENROAD_GUI) -log build/fulda_ddc/logs/readme_picture.log flow/scripts/readme_picture.tcl
 
 # sign-off
 early: lane-place top-synth

@@ -13,13 +13,14 @@ The design is implemented in ASAP7 at 1.125 GHz as two levels: the lane partitio
 `ddc_lane`, hardened once and placed four times, and the top `fulda_ddc` with the
 exchange networks, estimator, decimator, snapshot, AXI4-Lite slave and clock trunk.
 
-![fulda_ddc after placement](doc/images/fulda_ddc_placed.png)
+![fulda_ddc, routed](doc/images/fulda_ddc_top.png)
 
-The picture shows the placed top of run top-11 (647.51 x 108.00 um): the four SRAMs in facing pairs
-in the west block, the four lanes, and the `clk_core` trunk corridors (M7 drop at the
-middle of the north edge, M6 arms along the south band). Standard cells are too small
-to draw at this scale. It is written by `make readme-picture` from
-`build/fulda_ddc/3_place.odb`.
+The picture shows the routed and signed-off top of run top-38 (644.76 x 107.46 um): the
+four SRAMs in the west block (the middle two abut), the four lanes, the top's cells in
+the west block and the south band, the clock nets, and the `clk_core` trunk marked by
+its M7 drop from the middle of the north edge and its M6 arms along the south band.
+Signal wires and supplies are left out. It is written by `make readme-picture`
+(`flow/scripts/readme_picture.tcl`) from `build/fulda_ddc/final.odb`.
 
 ## Status
 
@@ -31,11 +32,12 @@ was stopped before its lane sign-off ended): setup +21.1 ps at SS, hold +6.2 ps 
 120.58 x 77.76 um, 9,376.5 um2 against the outline goal of 9,410 um2, the figures of
 runs lane-16 and lane-17.
 
-The top is not signed off at this revision. Run top-38, the top of the same build,
-routed clean, and its first ECO pass routed clean with setup +8.0 ps at SS and hold
--63.5 ps at FF (read with the flow's margins); its second pass was routing at this
-commit (`runs/top_eco_route.rst`). Three faults of the ECO were
-found on it and on the trial top-37, and fixed:
+The top is signed off at this revision, from the same build: run top-38 gave SIGNOFF
+PASS fulda_ddc with 28 checks passed (`signoff run signoff/fulda_ddc.toml --record`,
+`runs/signoff.csv`), setup +7.6 ps at SS and hold +0.3 ps at FF. The build is a
+resumed make, not one run from a single commit: the session that ran its first stages
+ended in the top's global route, and its ECO was started again at each of three
+commits that mended it (`runs/top_eco_route.rst`):
 - threshold swaps after a pass's route were written after the extraction, which
   rewrites the routed wires, and the next pass's route then stopped with signal 11
   (commit `c0a0fdf`);
@@ -46,6 +48,7 @@ found on it and on the trial top-37, and fixed:
   four minutes an iteration, where a full route on new global routes had routed such a
   pass clean in eight iterations (run top-37). A pass over 1,000 nets now takes the
   full route at once (commit `95d24af`).
+No stage was redone by hand, and every stage's inputs are those of commit `95d24af`.
 
 The first pass's full route detoured the split branch's new net in turn (56 fF, the
 latest `clk_core` arrival 614.0 ps at SS against the 595 ps target), which no pass
@@ -79,41 +82,46 @@ most of it in the two half-band decimators.
 
 ## Targets and results
 
-The lane column holds the current revision's figures, from `signoff` on run lane-18
-(`make signoff` in a clean clone, commit `95d24af`). The top column holds those of the
-last top sign-off, run top-16 at commit `2bc8d33` (`runs/top_trunk_area_eco.rst`), which
-predates the exchange change and the derived outlines (the top was then 647.51 x
-108.00 um). Setup is at SS (0.63 V, 100 C) with 5% derates and 25 ps uncertainty, hold
-at FF with 8 ps. All runs are listed in `runs/index.rst`.
+Both columns hold the figures of `signoff` on runs lane-18 and top-38, one build made
+by `make -j2 signoff FLOW_THREADS=7 THREADS=7` in a clean clone of commit `5017d67`,
+resumed at commits `d50ba08` (global route on) and `95d24af` (the top's ECO on); the
+top was signed with `signoff run signoff/fulda_ddc.toml --record` on that build:
+SIGNOFF PASS ddc_lane (27 passed) and SIGNOFF PASS fulda_ddc (28 passed).
+The make's own top sign-off failed only its `record` check, on the figures of run
+top-16 that `runs/signoff.csv` held before. Setup is at SS (0.63 V, 100 C) with 5%
+derates and 25 ps uncertainty, hold at FF with 8 ps. Rows marked top-16 come from the
+last top sign-off before the exchange change (`runs/top_trunk_area_eco.rst`).
 
-| Target | Limit | ddc_lane, lane-18 | fulda_ddc, top-16 | Source |
+| Target | Limit | ddc_lane, lane-18 | fulda_ddc, top-38 | Source |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +21.1 ps (TT +208.8, FF +266.2 ps) | +11.9 ps (TT +200.2, FF +230.1 ps) | sign-off |
-| Hold, FF, func | 0 ps | +6.2 ps (TT +16.5, SS +27.2 ps) | +2.5 ps (TT +5.7, SS +7.9 ps) | sign-off |
-| Setup / hold, shift | 0 ps | +357.9 ps at SS / +6.2 ps at FF | +684.5 / +7.9 ps at SS, +2.5 ps hold at FF | sign-off |
-| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | in SDC | sign-off |
-| Output delay / hold on clk_core | 400 / 30 ps | met: output setup +108.4 ps at SS, output hold +48.7 ps at FF | in SDC | sign-off |
-| AXI4-Lite delays on clk_cfg | 890 ps | | in SDC | `signoff --early` |
-| clk_core insertion | 595 ps | 229.8 ps mean arrival at SS | 530.7 ps latest sink, flat | sign-off; top-16 `scripts/trunk_report.tcl` |
-| clk_core skew, partition / block | 80 / 100 ps | 29.9 ps | 56.8 ps in the top, 68.8 ps block-wide | sign-off; top-16 `scripts/trunk_report.tcl` |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 15.9 ps, flat at SS on the stitched SPEF | top-16 `scripts/trunk_report.tcl` |
-| clk_sub insertion / skew | 350 / 80 ps | 118.4 ps mean arrival at SS / 15.6 ps port register skew | 130.7 to 140.4 / 4.0 ps, flat | sign-off; top-16 `scripts/trunk_report.tcl` |
+| Setup, SS, func | 0 ps | +21.1 ps (TT +208.8, FF +266.2 ps) | +7.6 ps (TT +203.6, FF +289.7 ps) | sign-off |
+| Hold, FF, func | 0 ps | +6.2 ps (TT +16.5, SS +27.2 ps) | +0.3 ps (TT +11.7, SS +14.2 ps) | sign-off |
+| Setup / hold, shift | 0 ps | +357.9 ps at SS / +6.2 ps at FF | +758.5 ps at SS / +0.3 ps at FF | sign-off |
+| Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | met | sign-off |
+| Output delay / hold on clk_core | 400 / 30 ps | met: output setup +108.4 ps at SS, output hold +48.7 ps at FF | met | sign-off |
+| AXI4-Lite delays on clk_cfg | 890 ps | | met | sign-off |
+| clk_core insertion | 595 ps | 229.8 ps mean arrival at SS | 517.6 ps (sign-off's clock latency figure) | sign-off |
+| clk_core skew, partition / block | 80 / 100 ps | 29.9 ps | 185.6 ps (sign-off's clock skew figure, over all top sinks and the lanes' pins) | sign-off |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 15.9 ps (top-16) | `scripts/trunk_report.tcl` |
+| clk_sub insertion / skew | 350 / 80 ps | 118.4 ps mean arrival at SS / 15.6 ps port register skew | 130.7 to 140.4 / 4.0 ps (top-16) | sign-off; `scripts/trunk_report.tcl` |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare (run lane-6) | decimator gate moved with its enable (run top-8) | |
-| SLVT share | at most 32% | 1.3% (run lane-9) | 7.9% | `scripts/check_slvt.tcl` |
-| Utilisation | 54% lane, 52% top | 53.75% | 51.98% of the area outside the lanes and halos | sign-off; `scripts/check_utilisation.tcl` on top-16 final |
+| SLVT share | at most 32% | 1.3% (run lane-9) | 6.3% (flow's figure, final) | `scripts/check_slvt.tcl`; flow report |
+| Utilisation | 54% lane, 52% top | 53.75% | 51.98% outside the lanes and halos (top-16) | sign-off; `scripts/check_utilisation.tcl` |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
-| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | set | sign-off |
-| Static IR drop | 1% lane, 2% top (3% total) | 0.33% (2.3 mV) | 1.53% (10.7 mV; memory power an estimate) | sign-off |
-| DRC / LVS | clean | 0 / pass | 0 / pass (routing check: no marker) | sign-off |
+| Outline | 9,410 / 69,320 um2 | 120.58 x 77.76 um, 9,376.5 um2 | 644.76 x 107.46 um, 69,285.9 um2 | sign-off |
+| Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | M1-M7 | sign-off |
+| Static IR drop | 1% lane, 2% top (3% total) | 0.33% (2.3 mV) | 1.50% (10.5 mV; memory power an estimate) | sign-off |
+| DRC / LVS | clean | 0 / pass | 0 / pass | sign-off |
+| Power, workload | | 22.6 mW | 160.9 mW (memory power an estimate) | sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 14 of 20 (70%) | 28 of 30, 17 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 14 of 20 (70%) | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
 | Scan shift through every chain | all chains | 10 of 10 (run lane-9) | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
 | Flat timing, both modes, SS and FF | 0 ps | | setup +5.0 ps (func SS); hold +2.5 ps at FF, +7.9 ps at SS; shift +356.2 ps setup | `scripts/flat_timing.tcl` on the stitched SPEF, lane-9 with top-16 |
-| Cells | 26,000 lane, 20,000 top (estimates) | 34,868 routed (33,341 synthesised), 4,779.4 um2 | 59,289 routed (49,988 synthesised), 8,900.9 um2 | sign-off |
+| Cells | 26,000 lane, 20,000 top (estimates) | 34,868 routed (33,341 synthesised), 4,779.4 um2 | 61,902 routed (50,109 synthesised), 9,154.2 um2 | sign-off |
 
 Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
 worse than the top does with the lanes' views, which fold each lane's clock insertion
