@@ -991,13 +991,13 @@ detailed routing. Cell area leaves out filler and decap cells.
      - ``top_eco_route.rst``
    * - lane-18 and top-38, top-35's build resumed at d50ba08 from global route, ECO at 95d24af
      - both
-     - lane: SIGNOFF PASS (27 passed) at 5017d67, d50ba08, 06a6b31 and 95d24af; top: detailed route clean, first ECO pass clean (full route), second pass in its route at this record
-     - +8.0 (first pass; route: -110.7)
-     - 0 (first pass; route: -820.9)
-     - -63.5 (first pass, split clock branch; route: -116.2)
+     - SIGNOFF PASS ddc_lane (27 passed) and SIGNOFF PASS fulda_ddc (28 passed, with --record); three ECO passes, all routed clean
+     - +7.6 (sign-off; route: -110.7)
+     - 0 (route: -820.9)
+     - +0.3 (sign-off; route: -116.2)
      - 0
-     - 0 (first pass)
-     - 9,095.2 (first pass)
+     - 0
+     - 9,154.2
      - ``top_eco_route.rst``
    * - top-39, hold chains of HB4xp67 in the first pass (trial at 06a6b31)
      - fulda_ddc
