@@ -495,3 +495,34 @@ of lines and 99.8% of branches, ``out_data`` output setup +180.2 ps at SS and ho
 +23.4 ps at FF. Sign-off's clock figures: 517.6 ps of ``clk_core`` latency and
 185.6 ps of skew, with every port register group within its skew limit and no clock
 pin over 60 ps of slew at TT.
+
+The project's own checks on run top-38
+--------------------------------------
+
+``make checks`` ran in the same make, on the same build:
+
+- scan shift: PASS, 10 chains in the lane and 56 in the top, every bit out as shifted in;
+- four-state reset: PASS, 1,344 ``clk_core`` cycles on 15 output groups, no unknown;
+- flat timing on the stitched SPEF: PASS, func setup +7.6 ps at SS and +289.7 ps at FF,
+  hold +14.2 ps at SS and +0.3 ps at FF; shift setup +357.9 ps at SS and +616.6 ps at
+  FF, hold as func;
+- SLVT share: PASS, 0.4% of the lane's cells and 6.3% of the top's;
+- trunk report: FAIL. Flat at SS the top's 8,722 ``clk_core`` sinks arrive from 419.6
+  to 617.0 ps::
+
+     FAIL clk_core insertion 617.0 ps (at most 595)
+     FAIL clk_core skew block-wide 197.5 ps (at most 100)
+     FAIL clk_core skew in top 197.5 ps (at most 80)
+
+  The lanes' skew is 29.7 ps each, ``clk_cfg`` 554.0 ps with 4.1 ps of skew, the
+  ``clk_subK`` 121.6 to 143.2 ps with 6.5 ps, and the regional gate pins lie within
+  19.3 ps. The late sinks are those behind the split branch's detoured net (first
+  pass, above);
+- utilisation: FAIL for the top, 52.1% (9,271.0 um2 of cells and 5,617.9 um2 of SRAMs
+  in 28,557.2 um2 outside the lanes and halos) against 52%; the lane 53.8% against 54%.
+  The ECO's hold chains (above) are the growth since placement;
+- floorplan check on both final databases: 9 of 9 passed at each level.
+
+The make therefore ended with ``make: *** [Makefile:77: signoff] Error 1``. These
+misses are the project's own targets, which ``signoff`` does not judge; they are not
+rows of ``signoff/pending``, whose rows name the command's own items.

@@ -32,7 +32,7 @@ was stopped before its lane sign-off ended): setup +21.1 ps at SS, hold +6.2 ps 
 120.58 x 77.76 um, 9,376.5 um2 against the outline goal of 9,410 um2, the figures of
 runs lane-16 and lane-17.
 
-The top is signed off at this revision, from the same build: run top-38 gave SIGNOFF
+The top passes `signoff` at this revision, from the same build: run top-38 gave SIGNOFF
 PASS fulda_ddc with 28 checks passed (`signoff run signoff/fulda_ddc.toml --record`,
 `runs/signoff.csv`), setup +7.6 ps at SS and hold +0.3 ps at FF. The build is a
 resumed make, not one run from a single commit: the session that ran its first stages
@@ -50,9 +50,11 @@ commits that mended it (`runs/top_eco_route.rst`):
   full route at once (commit `95d24af`).
 No stage was redone by hand, and every stage's inputs are those of commit `95d24af`.
 
-The first pass's full route detoured the split branch's new net in turn (56 fF, the
-latest `clk_core` arrival 614.0 ps at SS against the 595 ps target), which no pass
-mends yet. The south band below lane 1 (x = 280 to 340 um) stays the top's routing
+Three targets of the project's own checks are missed on this build. The first pass's full route detoured the split branch's new net in turn
+(56 fF), which no pass mends yet: flat at SS, the top's `clk_core` sinks arrive from
+419.6 to 617.0 ps, over the 595 ps insertion target and the 80 and 100 ps skew targets
+(197.5 ps); the regional gate pins stay within 19.3 ps. The ECO's hold buffers took the
+top's utilisation outside the lanes to 52.1% against 52%. The south band below lane 1 (x = 280 to 340 um) stays the top's routing
 risk. Every
 pass puts its hold chains for the lanes' outputs there, since the tree leaves the top's
 register groups 40 to 100 ps behind the lanes' registers, and the window at x = 320 to
@@ -82,11 +84,15 @@ most of it in the two half-band decimators.
 
 ## Targets and results
 
-Both columns hold the figures of `signoff` on runs lane-18 and top-38, one build made
+Both columns hold the figures of runs lane-18 and top-38, one build made
 by `make -j2 signoff FLOW_THREADS=7 THREADS=7` in a clean clone of commit `5017d67`,
 resumed at commits `d50ba08` (global route on) and `95d24af` (the top's ECO on); the
 top was signed with `signoff run signoff/fulda_ddc.toml --record` on that build:
-SIGNOFF PASS ddc_lane (27 passed) and SIGNOFF PASS fulda_ddc (28 passed).
+SIGNOFF PASS ddc_lane (27 passed) and SIGNOFF PASS fulda_ddc (28 passed). The
+project's own checks ran on the same build in the make (`make checks`): scan shift,
+four-state reset, flat timing and SLVT share pass; the trunk report misses the
+`clk_core` insertion and skew targets and the top misses its utilisation target by
+0.1 point (bold below).
 The make's own top sign-off failed only its `record` check, on the figures of run
 top-16 that `runs/signoff.csv` held before. Setup is at SS (0.63 V, 100 C) with 5%
 derates and 25 ps uncertainty, hold at FF with 8 ps. Rows marked top-16 come from the
@@ -100,13 +106,13 @@ last top sign-off before the exchange change (`runs/top_trunk_area_eco.rst`).
 | Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | met | sign-off |
 | Output delay / hold on clk_core | 400 / 30 ps | met: output setup +108.4 ps at SS, output hold +48.7 ps at FF | met | sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | met | sign-off |
-| clk_core insertion | 595 ps | 229.8 ps mean arrival at SS | 517.6 ps (sign-off's clock latency figure) | sign-off |
-| clk_core skew, partition / block | 80 / 100 ps | 29.9 ps | 185.6 ps (sign-off's clock skew figure, over all top sinks and the lanes' pins) | sign-off |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 15.9 ps (top-16) | `scripts/trunk_report.tcl` |
-| clk_sub insertion / skew | 350 / 80 ps | 118.4 ps mean arrival at SS / 15.6 ps port register skew | 130.7 to 140.4 / 4.0 ps (top-16) | sign-off; `scripts/trunk_report.tcl` |
+| clk_core insertion | 595 ps | 229.8 ps mean arrival at SS | **617.0 ps latest sink, flat: missed** (sign-off's latency figure 517.6 ps) | sign-off; `scripts/trunk_report.tcl` |
+| clk_core skew, partition / block | 80 / 100 ps | 29.9 ps (29.7 ps flat) | **197.5 ps in the top and block-wide, flat: missed** | sign-off; `scripts/trunk_report.tcl` |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 19.3 ps, flat | `scripts/trunk_report.tcl` |
+| clk_sub insertion / skew | 350 / 80 ps | 118.4 ps mean arrival at SS / 15.6 ps port register skew | 121.6 to 143.2 / 6.5 ps, flat | sign-off; `scripts/trunk_report.tcl` |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare (run lane-6) | decimator gate moved with its enable (run top-8) | |
-| SLVT share | at most 32% | 1.3% (run lane-9) | 6.3% (flow's figure, final) | `scripts/check_slvt.tcl`; flow report |
-| Utilisation | 54% lane, 52% top | 53.75% | 51.98% outside the lanes and halos (top-16) | sign-off; `scripts/check_utilisation.tcl` |
+| SLVT share | at most 32% | 0.4% | 6.3% | `scripts/check_slvt.tcl` |
+| Utilisation | 54% lane, 52% top | 53.8% | **52.1% of the area outside the lanes and halos: missed** (9,271.0 um2 of cells and 5,617.9 um2 of SRAMs in 28,557.2 um2) | `scripts/check_utilisation.tcl` |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
 | Outline | 9,410 / 69,320 um2 | 120.58 x 77.76 um, 9,376.5 um2 | 644.76 x 107.46 um, 69,285.9 um2 | sign-off |
 | Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | M1-M7 | sign-off |
@@ -118,9 +124,9 @@ last top sign-off before the exchange change (`runs/top_trunk_area_eco.rst`).
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 14 of 20 (70%) | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Scan shift through every chain | all chains | 10 of 10 (run lane-9) | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
+| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
-| Flat timing, both modes, SS and FF | 0 ps | | setup +5.0 ps (func SS); hold +2.5 ps at FF, +7.9 ps at SS; shift +356.2 ps setup | `scripts/flat_timing.tcl` on the stitched SPEF, lane-9 with top-16 |
+| Flat timing, both modes, SS and FF | 0 ps | | func: setup +7.6 ps at SS, hold +0.3 ps at FF and +14.2 ps at SS; shift: setup +357.9 ps at SS, hold +0.3 ps at FF | `scripts/flat_timing.tcl` on the stitched SPEF |
 | Cells | 26,000 lane, 20,000 top (estimates) | 34,868 routed (33,341 synthesised), 4,779.4 um2 | 61,902 routed (50,109 synthesised), 9,154.2 um2 | sign-off |
 
 Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
