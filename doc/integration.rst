@@ -10,11 +10,13 @@ which limits the skew correction to the band from 0 to 0.275 of the 9 GS/s sampl
 The behaviour at the ports is specified in the Interface chapter.
 
 No release run has been made yet. Each figure below names the run it comes from, and
-none of these runs is the release run. Run top-16 is the last signed-off top, built
-round run lane-9 from the frozen RTL, before each lane sent its wrapped exchange slot a
-cycle early. Run lane-16,
-a clean rebuild whose figures equal those of run lane-15 at every stage, is the
-current lane. Run top-21 is the current top, which has not been signed off.
+none of these runs is the release run. Runs lane-18 and top-38, one build resumed
+across the ECO's last commits, are the current levels: both pass ``signoff`` (27 and
+28 checks), and the project's own trunk report and utilisation check miss three
+targets on the top (``clk_core`` insertion 617.0 ps and skew 197.5 ps flat, 52.1%
+utilisation; ``runs/top_eco_route.rst``). Run top-16 is the last top signed off before
+each lane sent its wrapped exchange slot a cycle early; figures below that name it
+predate that change.
 
 Outline, pins and layers
 ------------------------
