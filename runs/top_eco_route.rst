@@ -49,7 +49,7 @@ worst setup path (``u_estimator/delta_lane[0]`` to
 pass had ended at +1.5 ps of hold.
 
 Flow change (commits ``c17e535`` and ``f7d3573``)
-------------------------------------------------
+-------------------------------------------------
 
 - When the ECO's router calls stall, every signal net except the clock nets loses its
   wires, the global router routes the top again, and the detailed router routes from
