@@ -2395,11 +2395,13 @@ module fulda_ddc_tb;
     integer k;
     integer other;
     integer t;
+    integer v;
     integer errors;
     integer high_cycles;
     reg [31:0] value;
     reg [31:0] data;
     reg [31:0] status;
+    reg [127:0] vector;
     reg [1:0] response;
     begin
       watchdog_cycles = 16000;
@@ -2480,6 +2482,35 @@ module fulda_ddc_tb;
       expect_reg(REG_NCO_FREQ, 0, "NCO_FREQ after a core reset");
       core_wait(100);
       expect_reg(REG_NCO_FREQ, 0, "NCO_FREQ 100 cycles after a core reset");
+
+      // core reset while the streams are stopped, then a restart with lane 3 held back, so that
+      // lanes 0 to 2 are ready but no start is made. the lanes read nothing before their first
+      // start, so a capture holds the zero samples through the reset corrections.
+      out_check = 1'b0;
+      stop_streams();
+      core_wait(STOP_CYCLES + 8);
+      pulse_core_reset(CORE_RESET_MIN);
+      wait (rst_core_n == 1'b0);
+      wait (rst_core_n == 1'b1);
+      lane_resume[3] = -1;
+      lane_mute_token[3] = lane_mute_token[3] + 1;
+      start_streams(1000);
+      core_wait(60);
+      read_status(status);
+      if (status[3:0] != 4'b0111 || status[4] != 1'b0)
+        report_error($sformatf("resets: STATUS %08h with lane 3 held back, expected lanes 0 to 2 ready and not aligned", status));
+      write_reg(REG_COMMAND, CMD_ARM);
+      wait_snapshot_state(SNAP_DONE, 1400, "capture before the first start");
+      for (v = 0; v < 1024; v = v + 341) begin
+        read_vector(v, vector);
+        if (vector !== 128'd0)
+          check_fail("no_read_before_start", $sformatf("snapshot vector %0d %032h after a core reset and before the first start, expected zero samples",
+                                                       v, vector));
+      end
+      stop_streams();
+      core_wait(STOP_CYCLES + 8);
+      lane_resume[3] = 1300 % 16;
+      start_streams(1300);
 
       // core reset after a snapshot arm: the arm is not replayed
       write_reg(REG_SNAP_CTRL, 1);
