@@ -1330,7 +1330,7 @@ module fulda_ddc_tb;
     reg [127:0] vector;
     reg [127:0] expected;
     begin
-      watchdog_cycles = 12000;
+      watchdog_cycles = 16000;
       bring_up("impulse", 1'b1, 1'b0, 1'b0, 1'b0);
       expect_clean(300, "impulse traffic");
 
@@ -1360,7 +1360,27 @@ module fulda_ddc_tb;
                                  v, wrap_word(base + v), vector, expected));
       end
       expect_clean(16, "impulse end");
-      $display("impulse: TAPS %0d, %0d outputs and 64 snapshot vectors compared", TAPS, out_compared);
+
+      // skew products whose rounding turns on their lowest bits, in about one slot-1 sample
+      // in ten, checked on out_data and on y itself through the snapshot
+      out_check = 1'b0;
+      stop_streams();
+      core_wait(STOP_CYCLES + 8);
+      load_case("rounding", 1'b1, 1'b0, 1'b0);
+      configure();
+      start_streams(0);
+      out_check = 1'b1;
+      wait_lock(600, "rounding start");
+      expect_clean(60, "rounding traffic");
+      errors = error_count;
+      write_reg(REG_COMMAND, CMD_ARM);
+      base = word_of_read(axi_accept_cycle + WRITE_EFFECT - SNAPSHOT_LAG);
+      wait_snapshot_state(SNAP_DONE, 1400, "rounding capture");
+      for (v = 0; v < 16; v = v + 1) compare_vector(base, v, "rounding");
+      expect_clean(16, "rounding end");
+      if (error_count != errors)
+        check_fail("skew_rounding_boundary", "corrected samples with skew*d + 2^12 just below a multiple of 2^13 differ from the model");
+      $display("impulse: TAPS %0d, %0d outputs and 80 snapshot vectors compared", TAPS, out_compared);
     end
   endtask
 

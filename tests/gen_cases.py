@@ -230,6 +230,37 @@ def make_impulse(words=1024):
         write_vectors(out_dir / f"impulse_vec_t{taps}.hex", result, words)
 
 
+# rounding: a background of -1, 0 and 1 in which each lane's skew puts skew*d + 2^12 two below a
+# multiple of 2^13 for one small d (1, 3, -1 and -3), so that the rounding of the skew product
+# turns on its lowest bits. The bench reads 16 snapshot vectors from any word of the period.
+ROUNDING_CORRECTIONS = model.Corrections(
+    offset=[0, 0, 0, 0], gain=[0x8000] * 4, skew=[4094, -1366, -4094, 1366])
+ROUNDING_WINDOW = 16
+
+
+def make_rounding(words=128):
+    rng = np.random.default_rng(1)
+    samples = rng.integers(-1, 2, (4, words, 2)).astype(np.int64)
+    valid = np.ones((4, words), dtype=bool)
+    write_memory(out_dir / "rounding_in.hex", 100, input_words(samples, valid))
+    fields = {"words": words, "nco_freq": IMPULSE_NCO, "ctrl": ALL_ONES_CTRL, "variants": 1}
+    fields.update(corrections_fields(ROUNDING_CORRECTIONS))
+    write_config("rounding", fields)
+    skew = np.asarray(ROUNDING_CORRECTIONS.skew)
+    for taps in TAPS_SET:
+        settings = model.Settings(taps=taps, corrections=ROUNDING_CORRECTIONS, nco_freq=IMPULSE_NCO)
+        result, words = periodic_run(samples, valid, settings)
+        write_outputs(out_dir / f"rounding_out_t{taps}.hex", result, words)
+        write_vectors(out_dir / f"rounding_vec_t{taps}.hex", result, words)
+
+        # every window of the bench must hold a slot-1 sample on the boundary
+        slot_1 = result.d[words:2 * words, 4:8]
+        boundary = ((skew * slot_1 + 4096) % 8192 == 8190).any(axis=1)
+        counts = [boundary[np.arange(w, w + ROUNDING_WINDOW) % words].sum() for w in range(words)]
+        if min(counts) == 0:
+            raise ValueError(f"rounding at TAPS {taps}: a window of {ROUNDING_WINDOW} words has no boundary sample")
+
+
 # loop: a periodic band-limited stream with skew, offset and gain mismatch
 LOOP_PERIOD = 256
 LOOP_WORDS = 256
@@ -382,6 +413,7 @@ def main():
     make_plain()
     make_gaps()
     make_impulse()
+    make_rounding()
     make_loop()
     make_nco()
     make_nco("phase", PHASE_FREQ, PHASE_PERIOD, PHASE_WORDS)
