@@ -26,8 +26,8 @@ Signal wires and supplies are left out. It is written by `make readme-picture`
 
 The lane is signed off at this revision. Run lane-20, laid out from commit `2b2a5ec`
 in a clean clone (`make lane-final lane-views`), and signed with `signoff run
-signoff/ddc_lane.toml --record` at `2b2a5ec` and again at `a974d1c` with the bench of
-this revision, gave SIGNOFF PASS ddc_lane with 27 checks passed both times:
+signoff/ddc_lane.toml --record` at `2b2a5ec`, at `a974d1c` and at `0f766a0` with the
+bench of this revision, gave SIGNOFF PASS ddc_lane with 27 checks passed each time:
 setup +3.1 ps at SS, hold +7.1 ps at FF, 120.58 x 77.76 um
 (`runs/relayout_rtl_mends.rst`).
 
@@ -61,7 +61,7 @@ decimators.
 
 The lane column holds run lane-20 at this revision: `make lane-final lane-views` in a
 clean clone of commit `2b2a5ec`, then `signoff run signoff/ddc_lane.toml --record` at
-`a974d1c` (SIGNOFF PASS ddc_lane, 27 passed). The top column holds run top-38, the last
+`0f766a0` (SIGNOFF PASS ddc_lane, 27 passed). The top column holds run top-38, the last
 signed-off top, whose RTL is that of commit `95d24af`, before the mends of this
 revision, and whose lanes were those of run lane-18; its figures are those of SIGNOFF
 PASS fulda_ddc (28 passed) and of the project's own checks on that build, with the
@@ -94,7 +94,7 @@ levels (scan shift, flat timing, trunk report) have not run at this revision.
 | Power, workload | | 22.5 mW | 160.9 mW (memory power an estimate) | sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
 | Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 (90%), 14 of 20 (70%) | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 15 of 20 (75%) | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
 | Scan shift through every chain | all chains | 10 chains (floorplan check; shift not simulated at this revision) | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
