@@ -168,12 +168,36 @@ $(foreach n,2 3 4,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP
 $(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.done
 	test -f $@
 
+# trunk clearance after the last pass, with the passes' route sessions
+$(TOP)/stamps/eco_trunk: flow-force $(TOP)/6_eco.odb
+	$(call content_stamp,$(filter-out flow-force,$^) flow/scripts/top_eco_trunk.tcl flow/scripts/top_trunk_neighbours.tcl)
+
+$(TOP)/stamps/6_eco_trunk.done: $(TOP)/stamps/eco_trunk
+	rm -f $@ $(TOP)/6_eco_trunk_route_mode
+	FLOW_ECO_PASS="6_eco 6_eco_trunk" $(OPENROAD) -log $(TOP)/logs/6_eco_trunk.log flow/scripts/top_eco_trunk.tcl
+	for depth in 0 1 2 3 4 5; do \
+		FLOW_ECO_PASS="6_eco 6_eco_trunk" FLOW_ECO_ROUTE_DEPTH=$$depth $(OPENROAD) -log $(TOP)/logs/6_eco_trunk_route_$$depth.log \
+			flow/scripts/top_eco_route.tcl; status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$depth -eq 5 ]; then echo "ECO route session $$depth failed ($$status)"; exit 1; fi; \
+		if [ $$status -ne 3 ]; then \
+			if [ "$$(cat $(TOP)/6_eco_trunk_route_mode)" = full ]; then echo "ECO route session $$depth failed ($$status) in full mode"; exit 1; fi; \
+			echo "ECO route session $$depth ended with status $$status: the route goes on in full mode in a new session"; \
+			echo full > $(TOP)/6_eco_trunk_route_mode; \
+		fi; \
+	done
+	touch $@
+
+$(TOP)/6_eco_trunk.odb: $(TOP)/stamps/6_eco_trunk.done
+	test -f $@
+
 $(TOP)/reports/final.png: $(TOP)/final.odb flow/scripts/top_route_picture.tcl
 	FLOW_STAGE=final $(OPENROAD_GUI) -log $(TOP)/logs/final_picture.log flow/scripts/top_route_picture.tcl
 
 # hand-off views: database, DEF, netlist, SPEF, SDC of both modes and GDS
-$(TOP)/stamps/final: flow-force $(TOP)/6_eco.odb $(TOP_COMMON)
-	$(call content_stamp,$(filter-out flow-force,$^) $(TOP_VIEWS) flow/scripts/top_final.tcl \
+$(TOP)/stamps/final: flow-force $(TOP)/6_eco_trunk.odb $(TOP_COMMON)
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP)/6_eco_trunk.spef $(TOP_VIEWS) flow/scripts/top_final.tcl \
+		flow/scripts/top_clock_points.tcl flow/scripts/top_port_clock_balance.tcl flow/scripts/top_trunk_neighbours.tcl \
 		flow/scripts/top_routed_report.tcl flow/scripts/top_report.tcl)
 
 $(TOP)/final.odb: $(TOP)/stamps/final
