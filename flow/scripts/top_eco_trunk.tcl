@@ -1,6 +1,6 @@
 # Clears the trunk of the last ECO pass's wires: every signal net too close
-# to a trunk wire loses its wires and is routed again below M6, on guides
-# that span its pins on M2 to M5. The route follows in a session of its own
+# to a trunk wire loses its wires and is routed again, on guides that span
+# its pins on M2 to M5. The route follows in a session of its own
 # (flow/scripts/top_eco_route.tcl, started by flow/top.mk).
 source flow/scripts/common.tcl
 lassign $::env(FLOW_ECO_PASS) eco_input eco_output
@@ -12,9 +12,34 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set gcell [ord::microns_to_dbu 4.32]
 set die [$block getDieArea]
+
+# clearance rule
+# The router kept only part of the trunk rule's raised spacing when it routed
+# other nets beside the trunk: on guides below M6, eco_wire_16_net18674 came
+# back on M6 0.064 um from clk_core_root (run top-42). The nets routed again
+# therefore carry a rule of their own, which asks the table's spacing beside
+# the trunk on M6 and M7.
+set trunk_rule [$block findNonDefaultRule trunk]
+set clearance [$block findNonDefaultRule trunk_clearance]
+if {$clearance eq "NULL"} {
+    set clearance [odb::dbTechNonDefaultRule_create $block trunk_clearance]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set rule [odb::dbTechLayerRule_create $clearance $layer]
+        $rule setWidth [$layer getWidth]
+        set spacing [$layer getSpacing]
+        if {[$layer getName] in {M6 M7}} {
+            set trunk_width [[$trunk_rule getLayerRule $layer] getWidth]
+            set spacing [$layer getSpacing $trunk_width [ord::microns_to_dbu 1000]]
+        }
+        $rule setSpacing $spacing
+    }
+}
+
 set close_nets [trunk_neighbours]
 foreach net $close_nets {
-    utl::info FLW 167 "[$net getName] runs closer to a trunk wire than the spacing table allows: routed again below M6"
+    utl::info FLW 167 "[$net getName] runs closer to a trunk wire than the spacing table allows: routed again under the clearance rule"
+    $net setNonDefaultRule $clearance
     odb::dbWire_destroy [$net getWire]
     $net clearGuides
     set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12

@@ -4,6 +4,13 @@
 # holds the rule's spacing only in part: run top-42's first ECO pass left 27
 # such nets, which the second pass routed again, and its last pass left one
 # (sign-off's routing check: clk_core_root and eco_wire_16_net18674 on M6).
+# Nets under the clearance rule of flow/scripts/top_eco_trunk.tcl are signal
+# nets here.
+proc trunk_net {net} {
+    set rule [$net getNonDefaultRule]
+    return [expr {$rule ne "NULL" && [$rule getName] ne "trunk_clearance"}]
+}
+
 proc trunk_neighbours {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -23,7 +30,7 @@ proc trunk_neighbours {} {
 
     set trunk_rects {}
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL"} continue
+        if {![trunk_net $net]} continue
         lappend trunk_rects {*}[trunk_wire_rects $net]
     }
     if {![llength $trunk_rects]} {
@@ -32,7 +39,7 @@ proc trunk_neighbours {} {
 
     set close_nets {}
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[trunk_net $net] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         set close 0
         foreach rect [trunk_wire_rects $net] {
             lassign $rect layer_name a b c d
