@@ -10,21 +10,21 @@ which limits the skew correction to the band from 0 to 0.275 of the 9 GS/s sampl
 The behaviour at the ports is specified in the Interface chapter.
 
 No release run has been made yet. Each figure below names the run it comes from, and
-none of these runs is the release run. Runs lane-18 and top-38, one build resumed
-across the ECO's last commits, are the current levels: both pass ``signoff`` (27 and
-28 checks), and the project's own trunk report and utilisation check miss three
-targets on the top (``clk_core`` insertion 617.0 ps and skew 197.5 ps flat, 52.1%
-utilisation; ``runs/top_eco_route.rst``). Run top-16 is the last top signed off before
-each lane sent its wrapped exchange slot a cycle early; figures below that name it
-predate that change.
+none of these runs is the release run. Runs lane-20 and top-42, one clean build, are
+the current levels: both pass ``signoff`` (27 and 29 checks), and the project's own
+trunk report and flat timing miss two targets on the top (``clk_core`` skew across the
+block 111.7 ps flat, shift-mode hold -2.7 ps flat on one scan input path;
+``runs/relayout_rtl_mends.rst``). Run top-16 is the last top signed off before each
+lane sent its wrapped exchange slot a cycle early; figures below that name it predate
+that change.
 
 Outline, pins and layers
 ------------------------
 
 The block is a 6:1 strip. Its length is set by the west block and the four lanes in a
 row, and its height by the lane row with the south band under it. Both outlines are
-derived at the floorplan from the synthesised cell area (see the specification,
-Outline at RTL freeze), so they move with the RTL and the flow.
+fixed at their RTL-freeze figures (see the specification, Outline at RTL freeze), and
+the floorplan warns when the synthesised cell area would ask for more.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +493,8 @@ levels.
 Not signed off or not checked
 -----------------------------
 
-The current revision is not signed off. The last sign-off gave SIGNOFF PASS on run
-lane-9 (26 checks) and run top-16 (29 checks), with every check of the project's own
-passing on them, but it is of the frozen RTL at commit ``2bc8d33`` and of the fixed
-outlines. Since then each lane sends its wrapped exchange slot one cycle early and the
-outlines are derived.
+Both levels are signed off at the current revision, runs lane-20 and top-42 (SIGNOFF
+PASS, 27 and 29 checks), and the project's own checks ran on that build.
 
 .. list-table::
    :header-rows: 1
@@ -505,21 +502,13 @@ outlines are derived.
 
    * - Item
      - State and reason
-   * - Current lane
-     - Runs lane-16 and lane-17, each a clean clone built by ``make signoff``, gave
-       SIGNOFF PASS at the current revision (setup +21.1 ps at SS, hold +6.2 ps at FF,
-       9,376.5 um2 against the 9,410 um2 goal); their figures are recorded in
-       ``runs/signoff.csv``.
-   * - Current top
-     - Not signed off at this revision. Run top-28's second ECO pass ended at 1,602
-       router violations, and the ECO was reworked (``runs/top_eco_route.rst``): trials
-       of its second pass then routed clean, with -11.6 ps of setup on one lane path
-       (read with the flow's 40 ps lane margin) and three pins over the slew limit.
-       Run top-32, built with the reworked ECO, was in its ECO stage when this note
-       was written, and the top has no ``signoff run`` verdict from it.
    * - Pending
-     - ``signoff/pending`` is empty: both outlines are under their goals (9,376.5 um2
-       for the lane, 69,285.9 um2 for the top).
+     - ``signoff/pending`` lists the two targets that the own checks miss on run
+       top-42: the ``clk_core`` skew across the block (111.7 ps flat at SS against
+       100 ps, between the top's latest register and lane 2's earliest) and the
+       shift-mode hold of ``scan_in[50]`` in flat timing (-2.7 ps at FF, +11.0 ps in
+       sign-off, whose input budget counts from the mean arrival at the top's
+       registers).
    * - SRAM
      - The Liberty is typical-only, so the SRAM's timing is derated by 10% at every
        corner and the power and IR drop that include it are estimates. It has no
@@ -529,7 +518,7 @@ outlines are derived.
        cells' pins and extracts no device, and the top traces the lanes to their
        pins only.
    * - DRC
-     - The deck ran on 143 of the die's 715 windows in run top-16. Markers of the 16
+     - The deck ran on 143 of the die's 715 windows in run top-42. Markers of the 17
        rules that stock ASAP7 blocks also break are not judged.
    * - Antennas
      - Not checked, because the kit has no antenna rules.
@@ -546,7 +535,6 @@ outlines are derived.
    * - Capture mode
      - Not constrained or timed. The views have no arcs for the test pins.
    * - Own checks
-     - Flat timing, the shift simulation of every chain (56 of 56 passed) and the
-       four-state reset check last ran on run top-16 with run lane-9. The accumulator
-       gate test on the routed netlists passed on run lane-15 with run top-21's first
-       ECO pass.
+     - Flat timing, the trunk report, the shift simulation of every chain (66 of 66
+       passed), the four-state reset check, utilisation and SLVT share ran on runs
+       lane-20 and top-42 (``make checks``).

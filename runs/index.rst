@@ -1049,15 +1049,15 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0
      - 4,796.2
      - ``relayout_rtl_mends.rst``
-   * - top-42, frozen outline, on lane-20's views at 2b2a5ec
+   * - top-42, frozen outline, on lane-20's views at 2b2a5ec, trunk clearance and final stage at d4e5db1
      - fulda_ddc
-     - first ECO pass's full route (23,953 violations after its first iteration) when the record ended
-     - -44.4 (route)
-     - -78.9 (route)
-     - -0.8 (route)
+     - SIGNOFF PASS fulda_ddc (29 passed, --record) at d4e5db1, after a first sign-off at 0f766a0 failed clocks (port skew 46.1 ps against 44.4) and routing (one M6 spacing marker at the trunk); own checks miss block-wide clk_core skew (111.7 ps) and flat shift hold (-2.7 ps)
+     - +11.2 (sign-off)
      - 0
-     - 0 (route)
-     - 9,079.9 (route)
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 9,089.8
      - ``relayout_rtl_mends.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both

@@ -236,15 +236,142 @@ Run top-42 reached the ECO without a fault, at the frozen outline of 644.76 x
      - clean after its iterations
    * - ECO, first pass
      - 
-     - 
-     - 
-     - full route of 1,155 nets: 23,953 violations after its first iteration (run top-38's first pass: 29,051)
+     - -3.8
+     - 49.1%
+     - full route of 1,155 nets, clean after seven iterations
+   * - ECO, second pass
+     - +11.2
+     - +1.9
+     - 49.1%
+     - incremental route of 373 nets, clean (one DRT-1231, a second session)
+   * - ECO, third pass
+     - +11.2
+     - +1.9
+     - 49.2%
+     - incremental route of 33 nets, clean
+   * - final
+     - +11.2
+     - +1.9
+     - 49.2%
+     - 61,411 cells, 9,089.8 um2
 
 The route's hold miss was -0.8 ps, where run top-38's route had read -116.2 ps behind
 a clock branch detoured at global route. The first ECO pass split no clock net
 (FLW-0154), made 2 functional hold buffers, 91 behind the lanes and 37 at the scan
 inputs (run top-38's first pass: 376, 181 and 70, counted at 9 ps a buffer), removed
 656 hold buffers over their margin, and gave 1,155 nets to the full route (FLW-0155).
+The second pass made 47 hold buffers and 178 long-wire buffers and routed again the 27
+nets that the first pass's full route had left too close to the trunk (FLW-0126); the
+third made 8 hold buffers and 11 long-wire buffers. The first pass's setup figure is
+left out: its route session read -1,276.3 ps from ``sta::worst_slack`` after the
+in-session extraction while its worst reported path met, the effect already seen in
+run top-31 (``top_eco_route.rst``).
+
+The first sign-off of the final database (``signoff run signoff/fulda_ddc.toml
+--record`` at ``0f766a0``) failed two checks, with 27 passed:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk_core: 0.046136 ns (at most 0.044444),
+         u_output/data_q[20]$_SDFF_PN0_/CLK at 0.525, mean 0.4789; 5 of 65 port registers over
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M6: 1 in build/signoff/fulda_ddc/routing/violations.txt:
+         clk_core_root and eco_wire_16_net18674 at 339.108 12.672 um
+
+The five output registers share the leaf ``clkbuf_leaf_37_clk_core_tap_lane0``, which
+the tree placed at the west end of the south band. No stage of the flow compared the
+port registers with the mean arrival at all ``clk_core`` registers, which is how
+sign-off reads them. The final stage now does so at the slow corner on the last
+route's parasitics, and gives the leaf buffer of any port register more than 40 ps
+from the mean the next faster or slower threshold, keeping the swap only where the
+leaf's registers keep 5 ps of setup and hold (``flow/scripts/top_port_clock_balance.tcl``).
+On run top-42 it swapped three leaves to SLVT:
+
+.. code-block:: text
+
+   clkbuf_leaf_39_clk_core_tap_lane0 to BUFx8_ASAP7_75t_SL: port registers 40.8 to 34.1 ps from the clk_core mean, setup 155.5, hold 11.9 ps
+   clkbuf_leaf_38_clk_core_tap_lane0 to BUFx8_ASAP7_75t_SL: port registers 42.0 to 34.9 ps from the clk_core mean, setup 185.5, hold 12.9 ps
+   clkbuf_leaf_37_clk_core_tap_lane0 to BUFx8_ASAP7_75t_SL: port registers 48.8 to 41.0 ps from the clk_core mean, setup 222.3, hold 14.9 ps
+
+The flow reads the offsets 2.7 ps wider than sign-off (48.8 against 46.1 ps), so the
+40 ps threshold leaves margin.
+
+The spacing miss came from the third pass's route. Each pass looks for nets too close
+to the trunk before its edits and routes them again, but nothing looked after the last
+route. A stage of its own, ``6_eco_trunk``, now follows the third pass: it finds such
+nets with the same measure (``flow/scripts/top_trunk_neighbours.tcl``), destroys their
+wires and routes them in the passes' route session (``flow/scripts/top_eco_trunk.tcl``),
+and the final stage stops if one is left (FLW-0169). On guides below M6 alone, the
+router brought ``eco_wire_16_net18674`` back on M6 0.064 um from the trunk, and the
+final stage stopped on it. That is the final stage's check seen to fail on a bad
+input. The net routed again under a rule of its own, with the table's 0.072 um on M6
+and M7, came back clear, and the final stage passed it.
+
+Sign-off at ``d4e5db1`` (``signoff run signoff/fulda_ddc.toml --record``) passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS fulda_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-38 (RTL of ``95d24af``)
+     - top-42 (``d4e5db1``)
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup, SS / TT / FF
+     - +7.6 / +203.6 / +289.7 ps
+     - +11.2 / +196.1 / +246.8 ps
+   * - hold, FF / TT / SS
+     - +0.3 / +11.7 / +14.2 ps
+     - +1.9 / +8.7 / +13.6 ps
+   * - shift setup at SS, hold at FF
+     - +758.5, +0.3 ps
+     - +685.4, +1.9 ps
+   * - clk_core latency, skew, port skew (sign-off)
+     - 517.6, 185.6 ps, port groups within their limit
+     - 496.7, 73.7, 39.0 ps
+   * - cells routed, synthesised
+     - 61,902, 50,109
+     - 61,411, 50,900
+   * - IR drop, power
+     - 1.50%, 160.9 mW
+     - 1.50%, 162.0 mW
+   * - mutants, all / control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+
+The top's mutants in this run are those drawn at ``9da4763``, with the same three
+survivors (18, 91 and 97).
+
+The project's own checks (``make checks`` on both final databases and sign-off's
+netlists and extraction) passed the scan shift (10 and 56 chains), the four-state
+reset check, utilisation (53.9% and 51.9%, against top-38's 52.1%) and the SLVT share
+(0.5% and 8.6%), and missed two targets:
+
+.. code-block:: text
+
+   FAIL clk_core skew block-wide 111.7 ps (at most 100)
+   PASS clk_core skew in top 78.5 ps (at most 80)
+   PASS clk_core insertion 560.8 ps (at most 595)
+   FAIL hold shift fast: WNS -2.7 ps, TNS -2.7 ps, 1 failing endpoints
+
+The trunk is much nearer its targets than in run top-38 (617.0 ps of insertion, 197.5
+ps of skew), since no clock net was split or detoured. The block-wide skew spans the
+top's latest register (560.8 ps) and lane 2's earliest (449.1 ps); the top's tree would
+have to be pulled in by about 12 ps, or the lanes' clock pins fed later, to meet it.
+The shift-mode hold miss is on ``scan_in[50]`` into
+``u_decimator/part[0].hb2[0].u_sum/middle_q[17]/SI``. Sign-off reads +11.0 ps there:
+the input budget counts from the mean clock arrival, which sign-off takes over the
+top's registers (291.5 ps at FF) and flat timing over every register, the lanes'
+included (258.5 ps). Both misses stand in ``signoff/pending``; no further layout was
+made in this record.
 
 Survivors at the top
 --------------------
@@ -263,11 +390,3 @@ the same result for every divisor that U can have, and the datapath gate held op
 in lanes 1 and 3 (survivors 18 and 97) changes only the gate's clock activity. Drawn
 again at ``9da4763`` (``--only mutants,coverage``), the top's mutants passed with 29 of
 30 and 18 of 20 caught, and the three survivors are 18, 91 and 97.
-
-Where the record ends
----------------------
-
-The record ends with run top-42's first ECO pass in its full route, at commit
-``a974d1c``'s flow inputs (no flow input changed after ``2b2a5ec``). The build is kept
-outside the repository; the top's later ECO passes, its final stage, its sign-off and
-the project's own checks on it have not run.

@@ -15,7 +15,7 @@ exchange networks, estimator, decimator, snapshot, AXI4-Lite slave and clock tru
 
 ![fulda_ddc, routed](doc/images/fulda_ddc_top.png)
 
-The picture shows the routed and signed-off top of run top-38 (644.76 x 107.46 um): the
+The picture shows the routed and signed-off top of run top-42 (644.76 x 107.46 um): the
 four SRAMs in the west block (the middle two abut), the four lanes, the top's cells in
 the west block and the south band, the clock nets, and the `clk_core` trunk marked by
 its M7 drop from the middle of the north edge and its M6 arms along the south band.
@@ -24,24 +24,24 @@ Signal wires and supplies are left out. It is written by `make readme-picture`
 
 ## Status
 
-The lane is signed off at this revision. Run lane-20, laid out from commit `2b2a5ec`
+Both levels are signed off at this revision. Run lane-20, laid out from commit `2b2a5ec`
 in a clean clone (`make lane-final lane-views`), and signed with `signoff run
 signoff/ddc_lane.toml --record` at `2b2a5ec`, at `a974d1c` and at `0f766a0` with the
 bench of this revision, gave SIGNOFF PASS ddc_lane with 27 checks passed each time:
-setup +3.1 ps at SS, hold +7.1 ps at FF, 120.58 x 77.76 um
-(`runs/relayout_rtl_mends.rst`).
+setup +3.1 ps at SS, hold +7.1 ps at FF, 120.58 x 77.76 um.
+Run top-42, laid out in the same clone on lane-20's views (`make top-final
+top-views`), gave SIGNOFF PASS fulda_ddc with 29 checks passed at commit `d4e5db1`
+(`signoff run signoff/fulda_ddc.toml --record`): setup +11.2 ps at SS, hold +1.9 ps at
+FF, 644.76 x 107.46 um. Its routing stages ran at the flow inputs of `2b2a5ec`, and its
+last two stages, the trunk clearance after the ECO and the final stage with the port
+registers' clock balance, at `d4e5db1` (`runs/relayout_rtl_mends.rst`).
 
-The top is not signed off at this revision. Its RTL changed after the last top
-sign-off (run top-38, at the RTL of commit `95d24af`): a ready fall before a start's
-first read now ends that start, the ready count restarts when the enabled lanes
-change, a write that rst_cfg_n cuts off before its handshake has no effect, a SNAPSHOT
-read never ends a capture, and the estimator's skip window covers every word in a
-burst's sums. The lane's elastic buffer now samples each valid bit with one flop.
-Run top-42, the new layout of the top in the same clone, was in the full route of its
-first ECO pass when this was written: its global route had no overflow, and its route ended clean at -44.4 ps of setup and -0.8 ps of hold in
-the flow's view, with 49.1% utilisation outside the lanes. The first ECO pass made 130
-hold buffers, where run top-38's made 627, and removed 656 older ones. The top's
-later ECO passes, its final stage and its sign-off have not run.
+The project's own checks ran on both runs (`make checks`): the scan shift through all
+66 chains, the four-state reset check, utilisation (53.9% and 51.9%) and SLVT share
+pass. Two targets are missed, and `signoff/pending` lists them: the `clk_core` skew
+across the block is 111.7 ps flat at SS against 100 ps, and flat timing reads -2.7 ps
+of shift-mode hold at FF on one scan input path, where sign-off reads +11.0 ps because
+the input budget counts from a different mean clock arrival.
 
 Both outlines are fixed at their RTL-freeze figures, 120.58 x 77.76 um for the lane
 and 644.76 x 107.46 um for the top (`doc/specification.rst`, Outline at RTL freeze).
@@ -59,48 +59,46 @@ decimators.
 
 ## Targets and results
 
-The lane column holds run lane-20 at this revision: `make lane-final lane-views` in a
-clean clone of commit `2b2a5ec`, then `signoff run signoff/ddc_lane.toml --record` at
-`0f766a0` (SIGNOFF PASS ddc_lane, 27 passed). The top column holds run top-38, the last
-signed-off top, whose RTL is that of commit `95d24af`, before the mends of this
-revision, and whose lanes were those of run lane-18; its figures are those of SIGNOFF
-PASS fulda_ddc (28 passed) and of the project's own checks on that build, with the
-misses in bold (`runs/top_eco_route.rst`). Setup is at SS (0.63 V, 100 C) with 5%
-derates and 25 ps uncertainty, hold at FF with 8 ps. Rows marked top-16 come from an
-earlier top sign-off (`runs/top_trunk_area_eco.rst`). The lane's own checks of
-utilisation, SLVT share and floorplan ran on lane-20 alone; the checks that need both
-levels (scan shift, flat timing, trunk report) have not run at this revision.
+Both columns hold this revision. The lane column holds run lane-20: `make lane-final
+lane-views` in a clean clone of commit `2b2a5ec`, then `signoff run
+signoff/ddc_lane.toml --record` at `0f766a0` (SIGNOFF PASS ddc_lane, 27 passed). The
+top column holds run top-42 on lane-20's views, signed with `signoff run
+signoff/fulda_ddc.toml --record` at `d4e5db1` (SIGNOFF PASS fulda_ddc, 29 passed), and
+the project's own checks on both runs (`make checks`), with the misses in bold
+(`runs/relayout_rtl_mends.rst`). Setup is at SS (0.63 V, 100 C) with 5% derates and
+25 ps uncertainty, hold at FF with 8 ps. Rows marked with another run name come from
+that run.
 
-| Target | Limit | ddc_lane, lane-20 | fulda_ddc, top-38 (earlier RTL) | Source |
+| Target | Limit | ddc_lane, lane-20 | fulda_ddc, top-42 | Source |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +3.1 ps (TT +223.9, FF +290.0 ps) | +7.6 ps (TT +203.6, FF +289.7 ps) | sign-off |
-| Hold, FF, func | 0 ps | +7.1 ps (TT +12.8, SS +19.6 ps) | +0.3 ps (TT +11.7, SS +14.2 ps) | sign-off |
-| Setup / hold, shift | 0 ps | +501.3 ps at SS / +7.1 ps at FF | +758.5 ps at SS / +0.3 ps at FF | sign-off |
+| Setup, SS, func | 0 ps | +3.1 ps (TT +223.9, FF +290.0 ps) | +11.2 ps (TT +196.1, FF +246.8 ps) | sign-off |
+| Hold, FF, func | 0 ps | +7.1 ps (TT +12.8, SS +19.6 ps) | +1.9 ps (TT +8.7, SS +13.6 ps) | sign-off |
+| Setup / hold, shift | 0 ps | +501.3 ps at SS / +7.1 ps at FF | +685.4 ps at SS / +1.9 ps at FF | sign-off |
 | Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | met | sign-off |
 | Output delay / hold on clk_core | 400 / 30 ps | met (port budgets) | met | sign-off |
 | AXI4-Lite delays on clk_cfg | 890 ps | | met | sign-off |
-| clk_core insertion | 595 ps | 231.8 ps mean arrival at SS | **617.0 ps latest sink, flat: missed** (sign-off's latency figure 517.6 ps) | sign-off; `scripts/trunk_report.tcl` |
-| clk_core skew, partition / block | 80 / 100 ps | 29.6 ps | **197.5 ps in the top and block-wide, flat: missed** | sign-off; `scripts/trunk_report.tcl` |
-| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 19.3 ps, flat | `scripts/trunk_report.tcl` |
-| clk_sub insertion / skew | 350 / 80 ps | 119.0 ps mean arrival at SS / 14.8 ps port register skew | 121.6 to 143.2 / 6.5 ps, flat | sign-off; `scripts/trunk_report.tcl` |
+| clk_core insertion | 595 ps | 231.8 ps mean arrival at SS | 560.8 ps latest sink, flat (sign-off's latency figure 496.7 ps) | sign-off; `scripts/trunk_report.tcl` |
+| clk_core skew, partition / block | 80 / 100 ps | 29.6 ps | 78.5 ps in the top, **111.7 ps block-wide, flat: missed** | sign-off; `scripts/trunk_report.tcl` |
+| Regional gate clock pins | within 30 ps | 0.2 ps (lane's two gates, run lane-6) | 18.6 ps, flat | `scripts/trunk_report.tcl` |
+| clk_sub insertion / skew | 350 / 80 ps | 119.0 ps mean arrival at SS / 14.8 ps port register skew | 123.0 to 146.5 / 6.9 ps, flat | sign-off; `scripts/trunk_report.tcl` |
 | Gate enables against their own gate clock | met | met, over 400 ps to spare (run lane-6) | decimator gate moved with its enable (run top-8) | |
-| SLVT share | at most 32% | 0.5% | 6.3% | `scripts/check_slvt.tcl` |
-| Utilisation | 54% lane, 52% top | 53.9% | **52.1% of the area outside the lanes and halos: missed** (9,271.0 um2 of cells and 5,617.9 um2 of SRAMs in 28,557.2 um2) | `scripts/check_utilisation.tcl` |
+| SLVT share | at most 32% | 0.5% | 8.6% | `scripts/check_slvt.tcl` |
+| Utilisation | 54% lane, 52% top | 53.9% | 51.9% of the area outside the lanes and halos (9,206.5 um2 of cells and 5,617.9 um2 of SRAMs in 28,557.2 um2) | `scripts/check_utilisation.tcl` |
 | Plain channels | at most 12 um | | 4 um between lanes, 12 um between SRAM pairs | `scripts/check_utilisation.tcl` |
 | Outline | 9,410 / 69,320 um2 | 120.58 x 77.76 um, 9,376.5 um2 | 644.76 x 107.46 um, 69,285.9 um2 | sign-off |
 | Routing layers | M1-M5 lane, M1-M7 top | M2-M5 used | M1-M7 | sign-off |
 | Static IR drop | 1% lane, 2% top (3% total) | 0.26% (1.8 mV) | 1.50% (10.5 mV; memory power an estimate) | sign-off |
 | DRC / LVS | clean | 0 / pass | 0 / pass | sign-off |
-| Power, workload | | 22.5 mW | 160.9 mW (memory power an estimate) | sign-off |
+| Power, workload | | 22.5 mW | 162.0 mW (memory power an estimate) | sign-off |
 | Throughput in / out | 8 / 2 samples per cycle | | 8.000 / 2.000 | bench `+test=workload` |
-| Testbench | every run passes | 11 of 11 (tested in place) | 11 of 11, also from seeds 1 to 9 and all ones | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 15 of 20 (75%) | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off |
+| Testbench | every run passes | 11 of 11 | 11 of 11 | `signoff run --only bench` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 15 of 20 (75%) | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
 | Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
-| Scan shift through every chain | all chains | 10 chains (floorplan check; shift not simulated at this revision) | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
+| Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
-| Flat timing, both modes, SS and FF | 0 ps | | func: setup +7.6 ps at SS, hold +0.3 ps at FF and +14.2 ps at SS; shift: setup +357.9 ps at SS, hold +0.3 ps at FF | `scripts/flat_timing.tcl` on the stitched SPEF |
-| Cells | 26,000 lane, 20,000 top (estimates) | 35,083 routed (33,519 synthesised), 4,796.2 um2 | 61,902 routed (50,109 synthesised), 9,154.2 um2 | sign-off |
+| Flat timing, both modes, SS and FF | 0 ps | | func: setup +6.6 ps at SS, hold +1.9 ps at FF and +13.6 ps at SS; shift: setup +501.3 ps at SS, **hold -2.7 ps at FF: missed** (one scan input path) | `scripts/flat_timing.tcl` on the stitched SPEF |
+| Cells | 26,000 lane, 20,000 top (estimates) | 35,083 routed (33,519 synthesised), 4,796.2 um2 | 61,411 routed (50,900 synthesised), 9,089.8 um2 | sign-off |
 
 Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
 worse than the top does with the lanes' views, which fold each lane's clock insertion
