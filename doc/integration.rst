@@ -537,4 +537,5 @@ PASS, 27 and 29 checks), and the project's own checks ran on that build.
    * - Own checks
      - Flat timing, the trunk report, the shift simulation of every chain (66 of 66
        passed), the four-state reset check, utilisation and SLVT share ran on runs
-       lane-20 and top-42 (``make checks``).
+       lane-20 and top-42 (``make checks``), and the accumulator gate test on their
+       routed netlists (``make acc-gate-netlist``, 31 bursts).

@@ -353,7 +353,8 @@ survivors (18, 91 and 97).
 The project's own checks (``make checks`` on both final databases and sign-off's
 netlists and extraction) passed the scan shift (10 and 56 chains), the four-state
 reset check, utilisation (53.9% and 51.9%, against top-38's 52.1%) and the SLVT share
-(0.5% and 8.6%), and missed two targets:
+(0.5% and 8.6%), and missed two targets. ``make acc-gate-netlist`` on the routed
+netlists of both levels passed (31 bursts, the four lanes' gates on one edge each time).
 
 .. code-block:: text
 

@@ -36,9 +36,9 @@ FF, 644.76 x 107.46 um. Its routing stages ran at the flow inputs of `2b2a5ec`, 
 last two stages, the trunk clearance after the ECO and the final stage with the port
 registers' clock balance, at `d4e5db1` (`runs/relayout_rtl_mends.rst`).
 
-The project's own checks ran on both runs (`make checks`): the scan shift through all
-66 chains, the four-state reset check, utilisation (53.9% and 51.9%) and SLVT share
-pass. Two targets are missed, and `signoff/pending` lists them: the `clk_core` skew
+The project's own checks ran on both runs (`make checks`, `make acc-gate-netlist`):
+the scan shift through all 66 chains, the four-state reset check, utilisation (53.9%
+and 51.9%), SLVT share and the accumulator gates on the routed netlists pass. Two targets are missed, and `signoff/pending` lists them: the `clk_core` skew
 across the block is 111.7 ps flat at SS against 100 ps, and flat timing reads -2.7 ps
 of shift-mode hold at FF on one scan input path, where sign-off reads +11.0 ps because
 the input budget counts from a different mean clock arrival.
@@ -94,7 +94,7 @@ that run.
 | Testbench | every run passes | 11 of 11 | 11 of 11 | `signoff run --only bench` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 15 of 20 (75%) | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
-| Accumulator gates open on one cycle | one cycle | | 14 of 14 bursts, all four lanes on one edge | `tests/acc_gate_tb.v` (`make acc-gate`) |
+| Accumulator gates open on one cycle | one cycle | | 31 of 31 bursts on the routed netlists of lane-20 and top-42, all four lanes on one edge | `make acc-gate-netlist` (`tests/acc_gate_tb.v`) |
 | Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
 | Flat timing, both modes, SS and FF | 0 ps | | func: setup +6.6 ps at SS, hold +1.9 ps at FF and +13.6 ps at SS; shift: setup +501.3 ps at SS, **hold -2.7 ps at FF: missed** (one scan input path) | `scripts/flat_timing.tcl` on the stitched SPEF |
