@@ -1244,9 +1244,10 @@ Side effects and details:
   is held (see Alignment). out_enable opens the decimator gate. loop_run starts and
   stops the estimator.
 - A STATUS read with effect cycle *E* shows in ready the ``sts_ready`` of the four
-  lanes at their pins in cycle *E*\ -1, in aligned the alignment state of the read of
-  cycle *E*\ -3, and in out_valid the ``out_valid`` port in cycle *E*. STATUS.aligned
-  is therefore 1 from the third cycle after the first read of a start. STATUS.unaligned bit *k* is set while the
+  lanes at their pins in cycle *E*\ -1, in aligned 1 from the third cycle after the
+  first read of a start and 0 from the second cycle after the cycle *D* at the lane pins
+  of the event that ends the aligned state (see Alignment), and in out_valid the
+  ``out_valid`` port in cycle *E*. STATUS.unaligned bit *k* is set while the
   tie of lane *k* is lost. The sticky error and gap bits are set only
   for enabled lanes while aligned. When a set and a CLEAR of the same bit fall in one
   cycle, the bit stays set.

@@ -300,8 +300,8 @@ Levels and ports
 The lane has ``clk_sub``, ``rst_sub_n``, ``sub_data`` and ``sub_valid`` on its north
 edge and every other port on its south edge, ordered by bus so that the top's wiring is
 short. Every lane input on ``clk_core`` goes first into a flop, and every lane output
-comes straight from a flop except ``xo_next``, which passes one AND gate (see Exchange
-reach). The top drives each
+comes straight from a flop except ``xo_next`` and ``sts_gap``, which each pass one gate
+(see Exchange reach). The top drives each
 lane input from a flop placed below that lane and takes each lane output into a flop
 placed below it.
 
@@ -622,7 +622,7 @@ The lane is timed on its own with budgets at its pins, taken against its mean
        different port buffers of data and clock in the north band.
 
 Both kinds of lane port path are single paths from a flop to a pin or from a pin to a
-flop, with one AND gate on ``xo_next``. They cross at most the 122.58 um width of the
+flop, with one gate on ``xo_next`` and one on ``sts_gap``. They cross at most the 122.58 um width of the
 lane and keep 464 ps (outputs) and 509 ps (inputs) of the period after the 25 ps
 uncertainty. The top's paths need most
 of the period for wire. Hold across the boundary is repaired at the top, and the lane
