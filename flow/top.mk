@@ -168,24 +168,54 @@ $(foreach n,2 3 4,$(eval $(call top_eco_pass,$(word $(shell expr $(n) - 1),$(TOP
 $(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.done
 	test -f $@
 
-# trunk clearance after the last pass, with the passes' route sessions
-$(TOP)/stamps/eco_trunk: flow-force $(TOP)/6_eco.odb
-	$(call content_stamp,$(filter-out flow-force,$^) flow/scripts/top_eco_trunk.tcl flow/scripts/top_trunk_neighbours.tcl)
-
-$(TOP)/stamps/6_eco_trunk.done: $(TOP)/stamps/eco_trunk
-	rm -f $@ $(TOP)/6_eco_trunk_route_mode
-	FLOW_ECO_PASS="6_eco 6_eco_trunk" $(OPENROAD) -log $(TOP)/logs/6_eco_trunk.log flow/scripts/top_eco_trunk.tcl
+# The route sessions of a stage after the last pass, as each pass takes them:
+# $(1) is the stage's input and output, as FLOW_ECO_PASS gives them.
+define top_eco_route_sessions
 	for depth in 0 1 2 3 4 5; do \
-		FLOW_ECO_PASS="6_eco 6_eco_trunk" FLOW_ECO_ROUTE_DEPTH=$$depth $(OPENROAD) -log $(TOP)/logs/6_eco_trunk_route_$$depth.log \
+		FLOW_ECO_PASS="$(1)" FLOW_ECO_ROUTE_DEPTH=$$depth $(OPENROAD) -log $(TOP)/logs/$(word 2,$(1))_route_$$depth.log \
 			flow/scripts/top_eco_route.tcl; status=$$?; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$depth -eq 5 ]; then echo "ECO route session $$depth failed ($$status)"; exit 1; fi; \
 		if [ $$status -ne 3 ]; then \
-			if [ "$$(cat $(TOP)/6_eco_trunk_route_mode)" = full ]; then echo "ECO route session $$depth failed ($$status) in full mode"; exit 1; fi; \
+			if [ "$$(cat $(TOP)/$(word 2,$(1))_route_mode)" = full ]; then echo "ECO route session $$depth failed ($$status) in full mode"; exit 1; fi; \
 			echo "ECO route session $$depth ended with status $$status: the route goes on in full mode in a new session"; \
-			echo full > $(TOP)/6_eco_trunk_route_mode; \
+			echo full > $(TOP)/$(word 2,$(1))_route_mode; \
 		fi; \
 	done
+endef
+
+# shift-mode hold at the scan inputs against the flat clock reference, after
+# the last pass, with the lanes' registers measured from their views, one
+# corner a session
+TOP_LANE_CLOCK_INPUTS = $(TOP_LANE_VIEWS)/ddc_lane.v $(TOP_LANE_VIEWS)/ddc_lane_slow.spef \
+	$(TOP_LANE_VIEWS)/ddc_lane_fast.spef $(TOP_LANE_VIEWS)/ddc_lane.func.sdc $(TOP_LANE_VIEWS)/ddc_lane.interfaces.sdc
+$(TOP)/stamps/eco_scan: flow-force $(TOP)/6_eco.odb $(TOP_COMMON)
+	$(call content_stamp,$(filter-out flow-force,$^) $(TOP)/6_eco.spef $(TOP_VIEWS) $(TOP_LANE_CLOCK_INPUTS) \
+		flow/scripts/lane_clock_means.tcl flow/scripts/top_eco_scan_hold.tcl flow/scripts/top_lane_margins.tcl \
+		flow/scripts/top_eco_hold_margin.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_swaps.tcl)
+
+$(TOP)/stamps/6_eco_scan.done: $(TOP)/stamps/eco_scan
+	rm -f $@ $(TOP)/6_eco_scan_route_mode
+	for corner in slow fast; do \
+		FLOW_CORNER=$$corner FLOW_OUTPUT=$(TOP)/lane_clock_$$corner.txt \
+			sta -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/scripts/lane_clock_means.tcl \
+			> $(TOP)/logs/lane_clock_$$corner.log 2>&1 || { tail -5 $(TOP)/logs/lane_clock_$$corner.log; exit 1; }; \
+	done
+	FLOW_ECO_PASS="6_eco 6_eco_scan" $(OPENROAD) -log $(TOP)/logs/6_eco_scan.log flow/scripts/top_eco_scan_hold.tcl
+	$(call top_eco_route_sessions,6_eco 6_eco_scan)
+	touch $@
+
+$(TOP)/6_eco_scan.odb: $(TOP)/stamps/6_eco_scan.done
+	test -f $@
+
+# trunk clearance after the scan-input stage, with the passes' route sessions
+$(TOP)/stamps/eco_trunk: flow-force $(TOP)/6_eco_scan.odb
+	$(call content_stamp,$(filter-out flow-force,$^) flow/scripts/top_eco_trunk.tcl flow/scripts/top_trunk_neighbours.tcl)
+
+$(TOP)/stamps/6_eco_trunk.done: $(TOP)/stamps/eco_trunk
+	rm -f $@ $(TOP)/6_eco_trunk_route_mode
+	FLOW_ECO_PASS="6_eco_scan 6_eco_trunk" $(OPENROAD) -log $(TOP)/logs/6_eco_trunk.log flow/scripts/top_eco_trunk.tcl
+	$(call top_eco_route_sessions,6_eco_scan 6_eco_trunk)
 	touch $@
 
 $(TOP)/6_eco_trunk.odb: $(TOP)/stamps/6_eco_trunk.done
