@@ -10,11 +10,10 @@ which limits the skew correction to the band from 0 to 0.275 of the 9 GS/s sampl
 The behaviour at the ports is specified in the Interface chapter.
 
 No release run has been made yet. Each figure below names the run it comes from, and
-none of these runs is the release run. Runs lane-20 and top-42, one clean build, are
-the current levels: both pass ``signoff`` (27 and 29 checks), and the project's own
-trunk report and flat timing miss two targets on the top (``clk_core`` skew across the
-block 111.7 ps flat, shift-mode hold -2.7 ps flat on one scan input path;
-``runs/relayout_rtl_mends.rst``). Run top-16 is the last top signed off before each
+none of these runs is the release run. Runs lane-20 and top-43, one build, are the
+current levels: both pass ``signoff`` (27 and 29 checks), and the project's own trunk
+report misses one target on the top (``clk_core`` skew across the block 111.7 ps
+flat; ``runs/top_scan_hold_eco.rst``). Run top-16 is the last top signed off before each
 lane sent its wrapped exchange slot a cycle early; figures below that name it predate
 that change.
 
@@ -493,8 +492,9 @@ levels.
 Not signed off or not checked
 -----------------------------
 
-Both levels are signed off at the current revision, runs lane-20 and top-42 (SIGNOFF
-PASS, 27 and 29 checks), and the project's own checks ran on that build.
+The design is not signed off while ``signoff/pending`` has a row. Runs lane-20 and
+top-43 give SIGNOFF PASS at both levels (27 and 29 checks, at ``6d39e01``), and the
+project's own checks ran on that build and miss one target.
 
 .. list-table::
    :header-rows: 1
@@ -503,12 +503,9 @@ PASS, 27 and 29 checks), and the project's own checks ran on that build.
    * - Item
      - State and reason
    * - Pending
-     - ``signoff/pending`` lists the two targets that the own checks miss on run
-       top-42: the ``clk_core`` skew across the block (111.7 ps flat at SS against
-       100 ps, between the top's latest register and lane 2's earliest) and the
-       shift-mode hold of ``scan_in[50]`` in flat timing (-2.7 ps at FF, +11.0 ps in
-       sign-off, whose input budget counts from the mean arrival at the top's
-       registers).
+     - ``signoff/pending`` lists the target that the own checks miss on run top-43:
+       the ``clk_core`` skew across the block (111.7 ps flat at SS against 100 ps,
+       between the top's latest register and lane 2's earliest).
    * - SRAM
      - The Liberty is typical-only, so the SRAM's timing is derated by 10% at every
        corner and the power and IR drop that include it are estimates. It has no
@@ -518,7 +515,7 @@ PASS, 27 and 29 checks), and the project's own checks ran on that build.
        cells' pins and extracts no device, and the top traces the lanes to their
        pins only.
    * - DRC
-     - The deck ran on 143 of the die's 715 windows in run top-42. Markers of the 17
+     - The deck ran on 143 of the die's 715 windows in run top-43. Markers of the 17
        rules that stock ASAP7 blocks also break are not judged.
    * - Antennas
      - Not checked, because the kit has no antenna rules.
@@ -537,5 +534,5 @@ PASS, 27 and 29 checks), and the project's own checks ran on that build.
    * - Own checks
      - Flat timing, the trunk report, the shift simulation of every chain (66 of 66
        passed), the four-state reset check, utilisation and SLVT share ran on runs
-       lane-20 and top-42 (``make checks``), and the accumulator gate test on their
+       lane-20 and top-43 (``make checks``), and the accumulator gate test on their
        routed netlists (``make acc-gate-netlist``, 31 bursts).

@@ -1059,6 +1059,16 @@ detailed routing. Cell area leaves out filler and decap cells.
      - 0
      - 9,089.8
      - ``relayout_rtl_mends.rst``
+   * - top-43, top-42's third ECO pass through the scan-input hold stage, trunk clearance and final stage at 6d39e01
+     - fulda_ddc
+     - SIGNOFF PASS fulda_ddc (29 passed, --record) at 6d39e01, with lane-20 signed again there (27 passed); flat timing passes (shift hold at FF +1.9 ps); own checks miss block-wide clk_core skew (111.7 ps)
+     - +11.2 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 9,090.9
+     - ``top_scan_hold_eco.rst``
    * - ci-1, make ci in a new order, acc-gate bench built split
      - both
      - CI steps (no flow stage)

@@ -371,8 +371,9 @@ The shift-mode hold miss is on ``scan_in[50]`` into
 ``u_decimator/part[0].hb2[0].u_sum/middle_q[17]/SI``. Sign-off reads +11.0 ps there:
 the input budget counts from the mean clock arrival, which sign-off takes over the
 top's registers (291.5 ps at FF) and flat timing over every register, the lanes'
-included (258.5 ps). Both misses stand in ``signoff/pending``; no further layout was
-made in this record.
+included (277.6 ps; the path's 258.5 ps is the early arrival at flat timing's
+reference register). Run top-43 mends the hold miss (``top_scan_hold_eco.rst``); the
+skew miss stands in ``signoff/pending``.
 
 Survivors at the top
 --------------------

@@ -15,7 +15,7 @@ exchange networks, estimator, decimator, snapshot, AXI4-Lite slave and clock tru
 
 ![fulda_ddc, routed](doc/images/fulda_ddc_top.png)
 
-The picture shows the routed and signed-off top of run top-42 (644.76 x 107.46 um): the
+The picture shows the routed top of run top-43 (644.76 x 107.46 um): the
 four SRAMs in the west block (the middle two abut), the four lanes, the top's cells in
 the west block and the south band, the clock nets, and the `clk_core` trunk marked by
 its M7 drop from the middle of the north edge and its M6 arms along the south band.
@@ -24,30 +24,31 @@ Signal wires and supplies are left out. It is written by `make readme-picture`
 
 ## Status
 
-Both levels are signed off at this revision. Run lane-20, laid out from commit `2b2a5ec`
-in a clean clone (`make lane-final lane-views`), and signed with `signoff run
-signoff/ddc_lane.toml --record` at `2b2a5ec`, at `a974d1c` and at `0f766a0` with the
-bench of this revision, gave SIGNOFF PASS ddc_lane with 27 checks passed each time:
-setup +3.1 ps at SS, hold +7.1 ps at FF, 120.58 x 77.76 um.
-Run top-42, laid out in the same clone on lane-20's views (`make top-final
-top-views`), gave SIGNOFF PASS fulda_ddc with 29 checks passed at commit `d4e5db1`
-(`signoff run signoff/fulda_ddc.toml --record`): setup +11.2 ps at SS, hold +1.9 ps at
-FF, 644.76 x 107.46 um. Its routing stages ran at the flow inputs of `2b2a5ec`, and its
-last two stages, the trunk clearance after the ECO and the final stage with the port
-registers' clock balance, at `d4e5db1` (`runs/relayout_rtl_mends.rst`).
+The design is not signed off: `signoff/pending` lists one target that the project's
+own checks miss, the `clk_core` skew across the block, 111.7 ps flat at SS against
+100 ps (run top-43).
 
-The project's own checks ran on both runs (`make checks`, `make acc-gate-netlist`):
-the scan shift through all 66 chains, the four-state reset check, utilisation (53.9%
-and 51.9%), SLVT share and the accumulator gates on the routed netlists pass. Two targets are missed, and `signoff/pending` lists them: the `clk_core` skew
-across the block is 111.7 ps flat at SS against 100 ps, and flat timing reads -2.7 ps
-of shift-mode hold at FF on one scan input path, where sign-off reads +11.0 ps because
-the input budget counts from a different mean clock arrival.
+Both levels pass `signoff` at commit `6d39e01`. Run lane-20, laid out from commit
+`2b2a5ec` in a clean clone (`make lane-final lane-views`), gave SIGNOFF PASS ddc_lane
+with 27 checks passed (`signoff run signoff/ddc_lane.toml --record`): setup +3.1 ps at
+SS, hold +7.1 ps at FF, 120.58 x 77.76 um. Run top-43, laid out in the same clone on
+lane-20's views, gave SIGNOFF PASS fulda_ddc with 29 checks passed (`signoff run
+signoff/fulda_ddc.toml --record`): setup +11.2 ps at SS, hold +1.9 ps at FF, 644.76 x
+107.46 um. Its placement, tree, route and three ECO passes ran at the flow inputs of
+`2b2a5ec` (run top-42, `runs/relayout_rtl_mends.rst`), and its last three stages at
+`6d39e01`: the scan inputs' hold against the flat clock reference, the trunk
+clearance and the final stage (`runs/top_scan_hold_eco.rst`).
+
+The project's own checks ran on both levels of that build (`make checks`, `make
+acc-gate-netlist`): the scan shift through all 66 chains, the four-state reset check,
+flat timing in both modes at SS and FF, utilisation (53.9% and 51.9%), SLVT share and
+the accumulator gates on the routed netlists pass, and the trunk report misses the
+block-wide skew above.
 
 Both outlines are fixed at their RTL-freeze figures, 120.58 x 77.76 um for the lane
 and 644.76 x 107.46 um for the top (`doc/specification.rst`, Outline at RTL freeze).
 Derived from the current synthesis at the 54% and 52% targets, the lane would be
 0.22 um wider and the top one row taller, over the top's outline goal of 69,320 um2.
-The rows of `signoff/pending` list what is not met.
 
 The SRAM Liberty is a typical-only view, so figures that rest on it are estimates.
 
@@ -61,17 +62,17 @@ decimators.
 
 Both columns hold this revision. The lane column holds run lane-20: `make lane-final
 lane-views` in a clean clone of commit `2b2a5ec`, then `signoff run
-signoff/ddc_lane.toml --record` at `0f766a0` (SIGNOFF PASS ddc_lane, 27 passed). The
-top column holds run top-42 on lane-20's views, signed with `signoff run
-signoff/fulda_ddc.toml --record` at `d4e5db1` (SIGNOFF PASS fulda_ddc, 29 passed), and
-the project's own checks on both runs (`make checks`), with the misses in bold
-(`runs/relayout_rtl_mends.rst`). Setup is at SS (0.63 V, 100 C) with 5% derates and
+signoff/ddc_lane.toml --record` at `6d39e01` (SIGNOFF PASS ddc_lane, 27 passed). The
+top column holds run top-43 on lane-20's views, signed with `signoff run
+signoff/fulda_ddc.toml --record` at `6d39e01` (SIGNOFF PASS fulda_ddc, 29 passed), and
+the project's own checks on both runs (`make checks`), with the miss in bold
+(`runs/top_scan_hold_eco.rst`). Setup is at SS (0.63 V, 100 C) with 5% derates and
 25 ps uncertainty, hold at FF with 8 ps. Rows marked with another run name come from
 that run.
 
-| Target | Limit | ddc_lane, lane-20 | fulda_ddc, top-42 | Source |
+| Target | Limit | ddc_lane, lane-20 | fulda_ddc, top-43 | Source |
 |---|---|---|---|---|
-| Setup, SS, func | 0 ps | +3.1 ps (TT +223.9, FF +290.0 ps) | +11.2 ps (TT +196.1, FF +246.8 ps) | sign-off |
+| Setup, SS, func | 0 ps | +3.1 ps (TT +223.9, FF +290.0 ps) | +11.2 ps (TT +195.8, FF +246.7 ps) | sign-off |
 | Hold, FF, func | 0 ps | +7.1 ps (TT +12.8, SS +19.6 ps) | +1.9 ps (TT +8.7, SS +13.6 ps) | sign-off |
 | Setup / hold, shift | 0 ps | +501.3 ps at SS / +7.1 ps at FF | +685.4 ps at SS / +1.9 ps at FF | sign-off |
 | Sample inputs valid after clk_sub | 60 to 355 ps | met (port budgets) | met | sign-off |
@@ -94,11 +95,11 @@ that run.
 | Testbench | every run passes | 11 of 11 | 11 of 11 | `signoff run --only bench` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 15 of 20 (75%) | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 99.8% | sign-off |
-| Accumulator gates open on one cycle | one cycle | | 31 of 31 bursts on the routed netlists of lane-20 and top-42, all four lanes on one edge | `make acc-gate-netlist` (`tests/acc_gate_tb.v`) |
+| Accumulator gates open on one cycle | one cycle | | 31 of 31 bursts on the routed netlists of lane-20 and top-43, all four lanes on one edge | `make acc-gate-netlist` (`tests/acc_gate_tb.v`) |
 | Scan shift through every chain | all chains | 10 of 10 | 56 of 56 | `make checks-scan CHECK_STAGE=final` |
 | No control output unknown after reset | none | | none in 1,344 cycles on 15 output groups | `make checks-reset` |
-| Flat timing, both modes, SS and FF | 0 ps | | func: setup +6.6 ps at SS, hold +1.9 ps at FF and +13.6 ps at SS; shift: setup +501.3 ps at SS, **hold -2.7 ps at FF: missed** (one scan input path) | `scripts/flat_timing.tcl` on the stitched SPEF |
-| Cells | 26,000 lane, 20,000 top (estimates) | 35,083 routed (33,519 synthesised), 4,796.2 um2 | 61,411 routed (50,900 synthesised), 9,089.8 um2 | sign-off |
+| Flat timing, both modes, SS and FF | 0 ps | | func: setup +6.6 ps at SS, hold +1.9 ps at FF and +13.6 ps at SS; shift: setup +501.3 ps at SS, hold +1.9 ps at FF and +13.6 ps at SS | `scripts/flat_timing.tcl` on the stitched SPEF |
+| Cells | 26,000 lane, 20,000 top (estimates) | 35,083 routed (33,519 synthesised), 4,796.2 um2 | 61,427 routed (50,900 synthesised), 9,090.9 um2 | sign-off |
 
 Flat timing (`scripts/flat_timing.tcl`) reads paths across a lane boundary 13 to 40 ps
 worse than the top does with the lanes' views, which fold each lane's clock insertion
