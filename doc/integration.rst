@@ -492,9 +492,9 @@ levels.
 Not signed off or not checked
 -----------------------------
 
-The design is not signed off while ``signoff/pending`` has a row. Runs lane-20 and
-top-43 give SIGNOFF PASS at both levels (27 and 29 checks, at ``6d39e01``), and the
-project's own checks ran on that build and miss one target.
+The design is not signed off: ``signoff/pending`` has a row. Runs lane-20 and top-43
+give SIGNOFF PASS at both levels (27 and 29 checks, at ``6d39e01``), and the project's
+own checks ran on that build and miss one target.
 
 .. list-table::
    :header-rows: 1
