@@ -366,8 +366,9 @@ Ports
 
 Lane inputs on clk_core go straight into a register, and lane outputs come
 straight from a register, except ``xo_next``, which passes the enable gate of
-``xo_data``. The budgets at the lane pins are given in the specification
-under Port budgets of the lane.
+``xo_data``, and ``sts_gap``, which passes one gate after the flop that samples
+the read word's valid bit. The budgets at the lane pins are given in the
+specification under Port budgets of the lane.
 
 .. list-table::
    :header-rows: 1
